@@ -1,0 +1,28 @@
+// Simulation model of fakeram7_256x256: a write replaces the word, read data holds for one cycle.
+module fakeram7_256x256 (
+  input  logic             clk,
+  input  logic             ce_in,
+  input  logic             we_in,
+  input  logic [7:0]       addr_in,
+  input  logic [255:0]     wd_in,
+  output logic [255:0]     rd_out
+);
+
+  logic [255:0] mem [0:255];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+  end
+
+  // Read data is only defined in the cycle after a read.
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
