@@ -277,8 +277,10 @@ is still waiting or being sent, ``req_valid`` rises with:
   the time base counts clk_core cycles from core reset and wraps, and all eight
   ports count alike;
 - ``req_line``, ``req_frame``: the line's number and frame number;
-- ``req_lost``: 1 if a line of this port was dropped since the last grant (or
-  since reset).
+- ``req_lost``: 1 if a line of this port was dropped since the previous request
+  was raised (or since reset). A drop between a request and its grant is
+  reported with the next request, because the fields are frozen until the
+  grant.
 
 ``req_valid`` and the fields stay unchanged until the port receives ``grant``.
 ``req_valid`` is low from the second cycle after ``grant`` is high at the
@@ -334,7 +336,8 @@ L of frame F outputs one row of 1,920 pixels, 960 beats, or nothing:
 - The white-balance gains and the Bayer pattern in use are the camera's active
   settings. The shadow settings (the camera's registers) are copied to the
   active ones at the start of the pass that outputs row 0, so the last row of a
-  frame keeps the gains of that frame.
+  frame keeps the gains of that frame. A flush never copies them, so the single
+  row of a one-line frame keeps the gains of the frame before.
 
 Demosaic is bilinear on the 3x3 window around each pixel, with
 ``(sum + 2) >> 2`` for four neighbours and ``(sum + 1) >> 1`` for two. The
@@ -358,7 +361,8 @@ follows the previous row's last beat by at most 12 cycles.
 Clock switch
 ------------
 
-``clk_sel`` is synchronized in each source's domain. A switch stops the old
+``clk_sel`` is synchronized in each source's domain, and must stay unchanged
+for at least 20 ns after each change. A switch stops the old
 source with clk_core low and then starts the new one, so every clk_core high
 and low phase is at least half a clk_a period (471 ps). clk_core runs through a
 core reset. ``STATUS.CLK_B`` gives the source in use. No line is lost at a
@@ -395,7 +399,9 @@ Resets
 After ``core_rst_n`` rises the top writes the default settings into the
 context SRAM (64 cycles), and accesses to camera registers wait for it.
 Transfers whose address phase falls in the first two ``hclk`` cycles after
-``hresetn`` rises are ignored (OKAY response, read data 0). Lines whose line
+``hresetn`` rises are ignored (OKAY response, read data 0). The AHB side sees
+the core reset through a two-stage synchronizer, so a transfer in the first two
+``hclk`` cycles after ``core_rst_n`` rises can still end with ERROR. Lines whose line
 valid rises in the first two ``rx_clk`` cycles after ``rx_rst_n`` rises are
 ignored, as are all lines until the next rising edge of frame valid.
 
