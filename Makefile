@@ -1,0 +1,173 @@
+include tools/tools.mk
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NUM_CORES ?= 8
+BUILD := build
+export PLATFORM_DIR NUM_CORES
+
+PORT := $(BUILD)/lsched_port
+TOP := $(BUILD)/lsched_top
+PORT_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/port_*.sv)) rtl/port/lsched_port.sv
+TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/top_*.sv)) rtl/top/lsched_top.sv rtl/port/lsched_port.sv
+FLOW_COMMON := flow/setup.tcl flow/scan.tcl
+
+PORT_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+PORT_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+TOP_SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+TOP_SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+TOP_MACRO_LEFS := $(TOP_SRAM_LEFS) $(PORT)/lsched_port.lef
+TOP_MACRO_LIBS := $(TOP_SRAM_LIBS) $(PORT)/lsched_port_slow.lib
+
+.PHONY: all FORCE lsched_port lsched_top \
+	lsched_port-synth lsched_port-floorplan lsched_port-pdn lsched_port-place lsched_port-abstract lsched_port-timing lsched_port-equiv \
+	lsched_top-synth lsched_top-floorplan lsched_top-pdn lsched_top-place lsched_top-timing \
+	check-layout check-layout-refuses versions pictures clean-lsched_port clean-lsched_top
+
+all: lsched_port lsched_top
+lsched_port: lsched_port-place lsched_port-abstract
+lsched_top: lsched_top-place
+
+# STAGE KEYS
+# A stage's key holds a hash of its inputs' contents and settings; its file is rewritten only when
+# that hash changes, so make redoes a stage only for a real change, also in a fresh checkout.
+define key
+	@mkdir -p $(@D)/logs
+	@{ echo '$(strip $2)'; sha256sum $1; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# $(call pnr,LEVEL_DIR,STAGE,SCRIPT,ENVIRONMENT,UNTIMED_ENDPOINTS)
+define pnr
+	env $4 $(PNR) $3 > $1/logs/$2.log 2>&1 || { tail -20 $1/logs/$2.log; exit 1; }
+	$(PNR_LOG_CHECK) $1/logs/$2.log $5
+endef
+
+# PARTITION
+$(PORT)/synth.key: FORCE
+	$(call key,$(PORT_RTL) constraints/lsched_port.r1.sdc constraints/lsched_port.func.sdc constraints/derates.sdc tools/synth.tcl,\
+	  $(SYNTH_TOOL_VERSION) $(SYNTH_SETTINGS) $(PORT_MACRO_LIBS))
+
+$(PORT)/synth.v: $(PORT)/synth.key
+	env SYNTH_TOP=lsched_port SYNTH_OUT=$(PORT) SYNTH_FILES="$(PORT_RTL)" SYNTH_SDC=constraints/lsched_port.r1.sdc \
+	  SYNTH_RESETS="core_rst_n rx_rst_n" SYNTH_MACRO_LIBS="$(PORT_MACRO_LIBS)" SYNTH_THREADS=$(NUM_CORES) \
+	  $(SYNTH) > $(PORT)/logs/synth.log 2>&1 || { tail -20 $(PORT)/logs/synth.log; exit 1; }
+	@grep -E "FLOW-040|cells|area" $(PORT)/synth_results.txt | head -4
+
+PORT_ENV := MACRO_LEFS="$(PORT_MACRO_LEFS)" MACRO_LIBS="$(PORT_MACRO_LIBS)"
+
+$(PORT)/floorplan.key: $(PORT)/synth.v FORCE
+	$(call key,$(PORT)/synth.v flow/lsched_port/floorplan.tcl $(FLOW_COMMON) constraints/lsched_port.r1.sdc constraints/lsched_port.func.sdc constraints/derates.sdc,$(PNR_TOOL_VERSION))
+
+$(PORT)/1_floorplan.odb: $(PORT)/floorplan.key
+	$(call pnr,$(PORT),floorplan,flow/lsched_port/floorplan.tcl,$(PORT_ENV) NETLIST=$(PORT)/synth.v SDC_FILE=constraints/lsched_port.r1.sdc DB_OUT=$@)
+
+$(PORT)/pdn.key: $(PORT)/1_floorplan.odb FORCE
+	$(call key,$< flow/lsched_port/pdn.tcl $(FLOW_COMMON),$(PNR_TOOL_VERSION))
+
+$(PORT)/2_pdn.odb: $(PORT)/pdn.key
+	$(call pnr,$(PORT),pdn,flow/lsched_port/pdn.tcl,$(PORT_ENV) DB_IN=$(PORT)/1_floorplan.odb DB_OUT=$@)
+
+$(PORT)/place.key: $(PORT)/2_pdn.odb FORCE
+	$(call key,$< flow/lsched_port/place.tcl $(FLOW_COMMON) constraints/lsched_port.r1.sdc constraints/lsched_port.func.sdc constraints/derates.sdc,$(PNR_TOOL_VERSION))
+
+$(PORT)/3_place.odb: $(PORT)/place.key
+	$(call pnr,$(PORT),place,flow/lsched_port/place.tcl,$(PORT_ENV) DB_IN=$(PORT)/2_pdn.odb SDC_FILE=constraints/lsched_port.r1.sdc DB_OUT=$@)
+
+$(PORT)/abstract.key: $(PORT)/3_place.odb FORCE
+	$(call key,$< flow/abstract.tcl flow/setup.tcl constraints/lsched_port.r1.sdc constraints/lsched_port.func.sdc constraints/derates.sdc,$(PNR_TOOL_VERSION))
+
+# The partition's abstract and its timing views at the three corners, from the placed database.
+$(PORT)/lsched_port.lef: $(PORT)/abstract.key
+	$(call pnr,$(PORT),abstract_slow,flow/abstract.tcl,$(PORT_ENV) CORNER=SS DB_IN=$(PORT)/3_place.odb SDC_FILE=constraints/lsched_port.r1.sdc OUT_DIR=$(PORT))
+	$(call pnr,$(PORT),abstract_fast,flow/abstract.tcl,$(PORT_ENV) CORNER=FF DB_IN=$(PORT)/3_place.odb SDC_FILE=constraints/lsched_port.r1.sdc OUT_DIR=$(PORT))
+	$(call pnr,$(PORT),abstract_typical,flow/abstract.tcl,$(PORT_ENV) CORNER=TT DB_IN=$(PORT)/3_place.odb SDC_FILE=constraints/lsched_port.r1.sdc OUT_DIR=$(PORT))
+
+$(PORT)/lsched_port_slow.lib $(PORT)/lsched_port_fast.lib $(PORT)/lsched_port_typical.lib: $(PORT)/lsched_port.lef
+
+lsched_port-synth: $(PORT)/synth.v
+lsched_port-floorplan: $(PORT)/1_floorplan.odb
+lsched_port-pdn: $(PORT)/2_pdn.odb
+lsched_port-place: $(PORT)/3_place.odb
+lsched_port-abstract: $(PORT)/lsched_port.lef
+
+lsched_port-timing: $(PORT)/3_place.odb
+	for mode in r1 r2 shift; do \
+	  env $(PORT_ENV) DB_IN=$(PORT)/3_place.odb SDC_FILE=constraints/lsched_port.$$mode.sdc REPORT=$(PORT)/timing_$$mode.txt \
+	    $(PNR) flow/report_timing.tcl > $(PORT)/logs/timing_$$mode.log 2>&1 || exit 1; \
+	  grep -E "^(wns|tns|mode)" $(PORT)/timing_$$mode.txt; \
+	done
+
+lsched_port-equiv: $(PORT)/3_place.odb
+	$(EQUIV) lsched_port $(PORT)/3_place.v $(PORT)/equiv "$(PORT_RTL)" "$(PORT_MACRO_LIBS)" $(PORT)/stages
+
+clean-lsched_port:
+	rm -rf $(PORT)
+
+# TOP
+$(TOP)/synth.key: $(PORT)/lsched_port_slow.lib FORCE
+	$(call key,$(TOP_RTL) $(PORT)/lsched_port_slow.lib constraints/lsched_top.r1.sdc constraints/lsched_top.func.sdc constraints/derates.sdc tools/synth.tcl,\
+	  $(SYNTH_TOOL_VERSION) $(SYNTH_SETTINGS) $(TOP_MACRO_LIBS))
+
+$(TOP)/synth.v: $(TOP)/synth.key
+	env SYNTH_TOP=lsched_top SYNTH_OUT=$(TOP) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/lsched_top.r1.sdc \
+	  SYNTH_RESETS="core_rst_n hresetn" SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_THREADS=$(NUM_CORES) \
+	  $(SYNTH) > $(TOP)/logs/synth.log 2>&1 || { tail -20 $(TOP)/logs/synth.log; exit 1; }
+	@grep -E "cells|area" $(TOP)/synth_results.txt | head -3
+
+TOP_ENV := MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)"
+
+$(TOP)/floorplan.key: $(TOP)/synth.v $(PORT)/lsched_port.lef FORCE
+	$(call key,$(TOP)/synth.v $(PORT)/lsched_port.lef flow/lsched_top/floorplan.tcl $(FLOW_COMMON) constraints/lsched_top.r1.sdc constraints/lsched_top.func.sdc constraints/derates.sdc,$(PNR_TOOL_VERSION))
+
+$(TOP)/1_floorplan.odb: $(TOP)/floorplan.key
+	$(call pnr,$(TOP),floorplan,flow/lsched_top/floorplan.tcl,$(TOP_ENV) NETLIST=$(TOP)/synth.v SDC_FILE=constraints/lsched_top.r1.sdc DB_OUT=$@)
+
+$(TOP)/pdn.key: $(TOP)/1_floorplan.odb FORCE
+	$(call key,$< flow/lsched_top/pdn.tcl $(FLOW_COMMON),$(PNR_TOOL_VERSION))
+
+$(TOP)/2_pdn.odb: $(TOP)/pdn.key
+	$(call pnr,$(TOP),pdn,flow/lsched_top/pdn.tcl,$(TOP_ENV) DB_IN=$(TOP)/1_floorplan.odb DB_OUT=$@)
+
+$(TOP)/place.key: $(TOP)/2_pdn.odb FORCE
+	$(call key,$< flow/lsched_top/place.tcl $(FLOW_COMMON) constraints/lsched_top.r1.sdc constraints/lsched_top.func.sdc constraints/derates.sdc,$(PNR_TOOL_VERSION))
+
+$(TOP)/3_place.odb: $(TOP)/place.key
+	$(call pnr,$(TOP),place,flow/lsched_top/place.tcl,$(TOP_ENV) DB_IN=$(TOP)/2_pdn.odb SDC_FILE=constraints/lsched_top.r1.sdc DB_OUT=$@,m_axis_aclk)
+
+lsched_top-synth: $(TOP)/synth.v
+lsched_top-floorplan: $(TOP)/1_floorplan.odb
+lsched_top-pdn: $(TOP)/2_pdn.odb
+lsched_top-place: $(TOP)/3_place.odb
+
+lsched_top-timing: $(TOP)/3_place.odb
+	for mode in r1 r2 shift; do \
+	  env $(TOP_ENV) DB_IN=$(TOP)/3_place.odb SDC_FILE=constraints/lsched_top.$$mode.sdc REPORT=$(TOP)/timing_$$mode.txt \
+	    $(PNR) flow/report_timing.tcl > $(TOP)/logs/timing_$$mode.log 2>&1 || exit 1; \
+	  grep -E "^(wns|tns|mode)" $(TOP)/timing_$$mode.txt; \
+	done
+
+clean-lsched_top:
+	rm -rf $(TOP)
+
+# CHECKS
+check-layout: $(PORT)/3_place.odb
+	env $(PORT_ENV) DB_IN=$(PORT)/3_place.odb $(PNR) scripts/check_layout.tcl
+
+# The layout check must refuse a damaged copy of the placement.
+check-layout-refuses: $(PORT)/3_place.odb
+	env DB_IN=$(PORT)/3_place.odb DB_OUT=$(PORT)/bad_layout.odb $(PNR) tests/cases/bad_layout.tcl > $(PORT)/logs/bad_layout.log 2>&1
+	if env DB_IN=$(PORT)/bad_layout.odb $(PNR) scripts/check_layout.tcl > $(PORT)/logs/check_bad_layout.log 2>&1; then \
+	  echo "check_layout passed a damaged layout"; exit 1; \
+	fi
+	grep MISS $(PORT)/logs/check_bad_layout.log
+
+
+# PICTURES
+pictures: $(PORT)/3_place.def $(TOP)/3_place.def
+	mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen $(PORT_ENV) DEF_IN=$(PORT)/3_place.def PNG_OUT=$(CURDIR)/doc/images/lsched_port_placed.png RESOLUTION=0.1 \
+	  openroad -exit -no_init flow/picture.tcl > $(PORT)/logs/picture.log 2>&1
+	env QT_QPA_PLATFORM=offscreen $(TOP_ENV) DEF_IN=$(TOP)/3_place.def PNG_OUT=$(CURDIR)/doc/images/lsched_top_placed.png RESOLUTION=0.6 \
+	  openroad -exit -no_init flow/picture.tcl > $(TOP)/logs/picture.log 2>&1
