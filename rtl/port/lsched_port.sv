@@ -1,6 +1,6 @@
 // Camera port partition: receiver, pixel path, histogram, line buffer, line request and link sender.
 module lsched_port #(
-  parameter int HIST_BINS = 64
+  parameter int HIST_BINS = 71
 ) (
   input  logic         rx_clk,
   input  logic         rx_rst_n,
