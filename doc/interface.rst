@@ -277,10 +277,10 @@ is still waiting or being sent, ``req_valid`` rises with:
   the time base counts clk_core cycles from core reset and wraps, and all eight
   ports count alike;
 - ``req_line``, ``req_frame``: the line's number and frame number;
-- ``req_lost``: 1 if a line of this port was dropped since the previous request
-  was raised (or since reset). A drop between a request and its grant is
-  reported with the next request, because the fields are frozen until the
-  grant.
+- ``req_lost``: 1 if a line of this port was dropped after the previous
+  complete line, or since reset. Each complete line keeps its own flag while it
+  waits, so a drop behind a waiting line is reported with the line after it. A
+  flush shows the flag and leaves it for the next line.
 
 ``req_valid`` and the fields stay unchanged until the port receives ``grant``.
 ``req_valid`` is low from the second cycle after ``grant`` is high at the
@@ -571,9 +571,9 @@ Requests that meet on one resource
   frame; one that ends later applies to the next frame. Either order is
   allowed to the software, which can only rely on a write made while the camera
   is between frames.
-- Port line buffer: one access a cycle; a write and a send read in one cycle
-  go in the order write then read, and the writer's limit above keeps them on
-  different words.
+- Port line buffer: one access a cycle. When the writer and the sender want
+  it in one cycle, the write goes first and the read takes the next cycle, and
+  the writer's limit above keeps them on different words.
 - Link: only the granted port sends; a grant never overlaps a line in flight.
 - AHB against the pipeline on counters: a camera's ROWS and LOST count passes
   when they start, and a read returns the count saved by the last pass that

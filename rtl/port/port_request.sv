@@ -71,12 +71,28 @@ module port_request (
     end
   end
 
+  // LOST FLAG
+  // Drops are gathered until the next line completes, and each queue entry keeps
+  // its own flag, so a drop behind a waiting line is reported with the line after
+  // it. A flush shows the flag and leaves it for the next line.
+  logic lost;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost <= 1'b0;
+    end else if (line_done) begin
+      lost <= drop;
+    end else begin
+      lost <= lost | drop;
+    end
+  end
+
   // QUEUE
   // Two entries are enough: a line completes only while at most one line is in
   // the ring ahead of it. A flush behind another flush is merged into it.
   logic [1:0]  queued;
-  logic [39:0] slot [2];               // {flush, line, frame, stamp}
-  logic [39:0] incoming;
+  logic [40:0] slot [2];               // {lost, flush, line, frame, stamp}
+  logic [40:0] incoming;
   logic        push;
   logic        pop;
   logic        last_is_flush;
@@ -85,10 +101,10 @@ module port_request (
 
   always_comb begin
     if (line_done) begin
-      incoming = {1'b0, done_line, done_frame, done_stamp};
+      incoming = {lost, 1'b0, done_line, done_frame, done_stamp};
       push     = queued != 2'd2;
     end else begin
-      incoming = {1'b1, FLUSH_LINE, flush_frame, time_base};
+      incoming = {lost | drop, 1'b1, FLUSH_LINE, flush_frame, time_base};
       push     = flush_due & (queued != 2'd2) & ~last_is_flush;
     end
   end
@@ -125,7 +141,6 @@ module port_request (
   logic grant_pin;
   logic valid_before;
   logic flush;
-  logic lost;
   logic granted;
 
   assign granted = grant_pin & req_valid & valid_before;
@@ -143,7 +158,6 @@ module port_request (
       req_frame    <= '0;
       req_lost     <= 1'b0;
       flush        <= 1'b0;
-      lost         <= 1'b0;
     end else begin
       grant_pin    <= grant;
       valid_before <= req_valid;
@@ -153,13 +167,9 @@ module port_request (
         req_line  <= slot[0][38:28];
         req_frame <= slot[0][27:24];
         req_stamp <= slot[0][23:0];
-        req_lost  <= lost | drop;
-        lost      <= 1'b0;
-      end else begin
-        lost <= lost | drop;
-        if (granted) begin
-          req_valid <= 1'b0;
-        end
+        req_lost  <= slot[0][40];
+      end else if (granted) begin
+        req_valid <= 1'b0;
       end
     end
   end
