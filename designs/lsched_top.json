@@ -169,11 +169,11 @@
       "+test=stall",
       "+test=lines",
       "+test=border",
-      "+test=registers",
       "+test=reset_core",
+      "+test=reset_r2",
       "+test=reset_rx",
       "+test=reset_ahb",
-      "+test=reset_all"
+      "+test=reset_all +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,1332 @@
+module lsched_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lsched_model_pkg::*;
+  import lsched_tb_pkg::*;
+
+  localparam real CLK_B_PERIOD = 1.25;
+    localparam real HCLK_PERIOD = 4.0;
+  localparam real SCAN_PERIOD = 10.0;
+  localparam real RESET_NS = 100.0;
+  localparam int LINE_PERIOD = 1953;      // 13.02 us of rx_clk
+
+  // PLUSARGS
+  string test;
+  int seed;
+  real clk_a_period;
+  realtime time_limit;
+
+  // CLOCKS
+  logic clk_a;
+  logic clk_b;
+  logic hclk;
+  logic scan_clk;
+  logic [7:0] rx_clk;
+
+  real clk_a_high;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_a_period)) clk_a_period = 0.943;
+    void'($urandom(seed));
+    // the high phase is rounded down to the picosecond, so it is never wider than half the period
+    clk_a_high = $floor(clk_a_period * 500.0) / 1000.0;
+    core_period_ns = clk_a_period;
+  end
+
+  initial begin
+    clk_a = 0;
+    #0.013;
+    forever begin
+      clk_a = 1;
+      #(clk_a_high);
+      clk_a = 0;
+      #(clk_a_period - clk_a_high);
+    end
+  end
+
+  // clk_b and scan_clk run only where a test needs them, since every edge costs an evaluation of the design
+  bit clk_b_run = 1;
+  bit scan_clk_run = 0;
+
+  initial begin
+    clk_b = 0;
+    #0.377;
+    forever begin
+      if (clk_b_run) begin
+        #(CLK_B_PERIOD / 2.0);
+        clk_b = ~clk_b;
+      end else begin
+        clk_b = 0;
+        wait (clk_b_run);
+      end
+    end
+  end
+
+  initial begin
+    hclk = 0;
+    #1.1;
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  initial begin
+    scan_clk = 0;
+    #2.9;
+    forever begin
+      if (scan_clk_run) begin
+        #(SCAN_PERIOD / 2.0);
+        scan_clk = ~scan_clk;
+      end else begin
+        scan_clk = 0;
+        wait (scan_clk_run);
+      end
+    end
+  end
+
+  // A test stops the receiver clocks of the cameras it leaves idle; each keeps its own phase when it runs
+  bit [7:0] rx_run = '1;
+
+  for (genvar k = 0; k < CAMERAS; k++) begin : g_rx_clock
+    initial begin
+      rx_clk[k] = 0;
+      #(0.31 + 0.83 * k + 0.01 * (seed % 7));
+      forever begin
+        if (!rx_run[k]) wait (rx_run[k]);
+        rx_clk[k] = 1;
+        #3.333;
+        rx_clk[k] = 0;
+        #3.334;
+      end
+    end
+  end
+
+  // DUT
+  logic [47:0] cam_data [CAMERAS];
+  logic [7:0] cam_fv;
+  logic [7:0] cam_lv;
+  logic [7:0] rx_rst_n;
+  logic [7:0] rx_rst_seq_n;
+  logic [7:0] rx_rst_line_n;
+  logic m_axis_aclk;
+  logic [95:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tready;
+  logic m_axis_tlast;
+  logic [3:0] m_axis_tuser;
+  logic hresetn;
+  logic hsel;
+  logic [15:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic hready;
+  logic [31:0] hwdata;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+  logic irq;
+  logic clk_sel;
+  logic core_rst_n;
+  logic scan_en;
+  logic test_mode;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  assign rx_rst_n = rx_rst_seq_n & rx_rst_line_n;
+  assign hready = hreadyout;
+
+  lsched_top dut (
+    .cam0_data     (cam_data[0]),
+    .cam1_data     (cam_data[1]),
+    .cam2_data     (cam_data[2]),
+    .cam3_data     (cam_data[3]),
+    .cam4_data     (cam_data[4]),
+    .cam5_data     (cam_data[5]),
+    .cam6_data     (cam_data[6]),
+    .cam7_data     (cam_data[7]),
+    .cam0_fv       (cam_fv[0]),
+    .cam1_fv       (cam_fv[1]),
+    .cam2_fv       (cam_fv[2]),
+    .cam3_fv       (cam_fv[3]),
+    .cam4_fv       (cam_fv[4]),
+    .cam5_fv       (cam_fv[5]),
+    .cam6_fv       (cam_fv[6]),
+    .cam7_fv       (cam_fv[7]),
+    .cam0_lv       (cam_lv[0]),
+    .cam1_lv       (cam_lv[1]),
+    .cam2_lv       (cam_lv[2]),
+    .cam3_lv       (cam_lv[3]),
+    .cam4_lv       (cam_lv[4]),
+    .cam5_lv       (cam_lv[5]),
+    .cam6_lv       (cam_lv[6]),
+    .cam7_lv       (cam_lv[7]),
+    .rx_clk0       (rx_clk[0]),
+    .rx_clk1       (rx_clk[1]),
+    .rx_clk2       (rx_clk[2]),
+    .rx_clk3       (rx_clk[3]),
+    .rx_clk4       (rx_clk[4]),
+    .rx_clk5       (rx_clk[5]),
+    .rx_clk6       (rx_clk[6]),
+    .rx_clk7       (rx_clk[7]),
+    .rx_rst_n0     (rx_rst_n[0]),
+    .rx_rst_n1     (rx_rst_n[1]),
+    .rx_rst_n2     (rx_rst_n[2]),
+    .rx_rst_n3     (rx_rst_n[3]),
+    .rx_rst_n4     (rx_rst_n[4]),
+    .rx_rst_n5     (rx_rst_n[5]),
+    .rx_rst_n6     (rx_rst_n[6]),
+    .rx_rst_n7     (rx_rst_n[7]),
+    .m_axis_aclk   (m_axis_aclk),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hready        (hready),
+    .hwdata        (hwdata),
+    .hrdata        (hrdata),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .irq           (irq),
+    .clk_a         (clk_a),
+    .clk_b         (clk_b),
+    .clk_sel       (clk_sel),
+    .core_rst_n    (core_rst_n),
+    .scan_clk      (scan_clk),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // CAMERAS AND SINK
+  for (genvar k = 0; k < CAMERAS; k++) begin : g_camera
+    lsched_tb_camera u_camera (
+      .camera     (3'(k)),
+      .rx_clk     (rx_clk[k]),
+      .core_rst_n (core_rst_n),
+      .port_rst_n (rx_rst_n[k]),
+      .cam_data   (cam_data[k]),
+      .cam_fv     (cam_fv[k]),
+      .cam_lv     (cam_lv[k]),
+      .line_rst_n (rx_rst_line_n[k])
+    );
+  end
+
+  lsched_tb_sink u_sink (
+    .aclk       (m_axis_aclk),
+    .core_rst_n (core_rst_n),
+    .tdata      (m_axis_tdata),
+    .tvalid     (m_axis_tvalid),
+    .tlast      (m_axis_tlast),
+    .tuser      (m_axis_tuser),
+    .tready     (m_axis_tready)
+  );
+
+  // AHB MASTER
+  lsched_tb_ahb u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata)
+  );
+
+  // Register access and checks live in the package, so that each call is not copied into the test
+  task automatic ahb_transfer(input bit write, input bit [15:0] address, input bit [31:0] wdata, input bit [2:0] size,
+                              input bit aligned, output bit [31:0] rdata, output int response);
+    host::transfer(write, address, wdata, size, rdata, response);
+  endtask
+
+  task automatic reg_write(bit [15:0] address, bit [31:0] data);
+    host::write(address, data);
+  endtask
+
+  task automatic reg_read(input bit [15:0] address, output bit [31:0] data);
+    host::read(address, data);
+  endtask
+
+  task automatic reg_expect(bit [15:0] address, bit [31:0] value, bit [31:0] mask = 32'hFFFFFFFF, string what = "");
+    host::expect_value(address, value, mask, what);
+  endtask
+
+  task automatic wait_core_ready();
+    host::wait_core_ready();
+  endtask
+
+  task automatic apply_setup(int k);
+    host::apply_setup(k);
+  endtask
+
+  task automatic apply_all_setups(bit [7:0] mask = '1);
+    host::apply_all_setups(mask);
+  endtask
+
+  function automatic void random_setups();
+    host::random_setups();
+  endfunction
+
+  task automatic wait_cameras_idle();
+    checks::wait_cameras_idle();
+  endtask
+
+  task automatic wait_stream_quiet(realtime quiet = 3000.0);
+    checks::wait_stream_quiet(quiet);
+  endtask
+
+  task automatic check_counters(bit lost_check = 1);
+    checks::check_counters(lost_check);
+  endtask
+
+  function automatic realtime queue_frames(int k, realtime start, int frames, int lines, int period, int gap_lines,
+                                           int pattern = PATTERN_RANDOM, int defects = 0);
+    return checks::queue_frames(k, start, frames, lines, period, gap_lines, pattern, defects);
+  endfunction
+
+  function automatic void expect_rows(int k, int count, string what);
+    checks::expect_rows(k, count, what);
+  endfunction
+
+  int enables_open;
+
+  // RESETS
+  task automatic core_reset_begin();
+    core_rst_n = 0;
+    defaults_after_core_reset();
+    scoreboard_reset();
+    stream_rows_since_reset = 0;
+  endtask
+
+  task automatic core_reset_pulse(real length = RESET_NS);
+    core_reset_begin();
+    #(length);
+    core_rst_n = 1;
+  endtask
+
+  task automatic hreset_pulse(real length = RESET_NS);
+    hresetn = 0;
+    #(length);
+    hresetn = 1;
+  endtask
+
+  task automatic rx_reset_pulse(int k, real length = RESET_NS);
+    rx_rst_seq_n[k] = 0;
+    #(length);
+    rx_rst_seq_n[k] = 1;
+  endtask
+
+  // Outputs that must be known once reset has acted
+  task automatic check_known(string when);
+    if ($isunknown({m_axis_tvalid, hreadyout, hresp, irq, m_axis_aclk}))
+      report_error($sformatf("a control output is unknown %s: tvalid %b hreadyout %b hresp %b irq %b aclk %b", when,
+                             m_axis_tvalid, hreadyout, hresp, irq, m_axis_aclk));
+    if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tlast, m_axis_tuser}))
+      report_error($sformatf("tlast or tuser unknown with tvalid high %s", when));
+  endtask
+
+  always @(negedge m_axis_aclk) begin
+    if (core_rst_n && m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) report_error("tdata unknown with tvalid high");
+  end
+
+  // Enable a receiver in mid-frame, far from a rising edge of frame valid, so that the frame it starts with is known
+  task automatic enable_safely(int k);
+    camera_setup s;
+    s = setups[k];
+    if (camera_busy[k] || plans[k].size() > 0) begin
+      while (cam_fv[k] !== 1'b1) #50.0;
+      #200.0;
+    end
+    reg_write(port_address(k, PORT_CTRL), {29'b0, s.defect_en, s.filter_bypass, s.enable});
+  endtask
+
+  // Settings again after a core reset while the cameras run
+  task automatic apply_all_setups_in_traffic(bit [7:0] mask = '1);
+    for (int k = 0; k < CAMERAS; k++) begin
+      bit enable;
+      if (!mask[k]) continue;
+      enable = setups[k].enable;
+      setups[k].enable = 0;
+      apply_setup(k);
+      setups[k].enable = enable;
+    end
+    reg_write(REG_CTRL, 32'h1);
+    enables_open = 0;
+    for (int k = 0; k < CAMERAS; k++) begin
+      if (!mask[k]) continue;
+      enables_open++;
+      fork
+        automatic int index = k;
+        begin
+          enable_safely(index);
+          enables_open--;
+        end
+      join_none
+    end
+    while (enables_open > 0) #100.0;
+  endtask
+
+  // Power-on: every reset together at its minimum length, with every clock running
+  task automatic power_on(bit clock_b = 0, bit [7:0] cameras = '1, bit keep_clk_b = 0);
+    clk_b_run = 1;
+    rx_run = '1;
+    clk_sel = clock_b;
+    core_period_ns = clock_b ? CLK_B_PERIOD : clk_a_period;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    hresetn = 0;
+    core_rst_n = 0;
+    rx_rst_seq_n = '0;
+    defaults_after_core_reset();
+    scoreboard_reset();
+    #(RESET_NS);
+    core_rst_n = 1;
+    hresetn = 1;
+    rx_rst_seq_n = '1;
+    repeat (4) @(posedge hclk);
+    check_known("after reset");
+    clk_b_run = clock_b || keep_clk_b;
+    rx_run = cameras;
+    wait_core_ready();
+    host::read_hist_bins();
+  endtask
+
+  // WATCHDOG
+  initial begin
+    time_limit = 100000.0;
+    #1.0;
+    while ($realtime < time_limit) #1000.0;
+    $display("BENCH FAIL: watchdog at %0t ns in test %s", $realtime, test);
+    $finish;
+  end
+
+  // MODEL SELF-TEST: known answers that the model must give before it judges the block
+  function automatic line_record flat_line(int value_r, int value_g, int value_b, int bayer, int y);
+    line_record record;
+    record = new();
+    for (int x = 0; x < PIXELS; x++) begin
+      case (bayer_colour(bayer, y, x))
+        RED: record.pixels[x] = 12'(value_r);
+        GREEN: record.pixels[x] = 12'(value_g);
+        default: record.pixels[x] = 12'(value_b);
+      endcase
+    end
+    record.line = y;
+    return record;
+  endfunction
+
+  task automatic model_self_test();
+    pixel_line_t raw;
+    pixel_line_t out;
+    receiver_cfg_t cfg;
+    line_record above;
+    line_record centre;
+    bit [95:0] beat;
+    bit [127:0] word;
+    colour_cfg_t colour;
+    cfg = '{ctrl: 32'h1, black_0: 32'h0, black_1: 32'h0, defect: 32'h100};
+
+    // the pre-filter passes a flat line, and black level clamps at zero
+    for (int x = 0; x < PIXELS; x++) raw[x] = 12'd1000;
+    port_pixel_path(raw, 0, cfg, out);
+    foreach (out[x]) if (out[x] != 12'd1000) report_error($sformatf("model: flat line filtered to %0d at %0d", out[x], x));
+    cfg.black_0 = {4'b0, 12'd2000, 4'b0, 12'd10};
+    cfg.ctrl = 32'h3;
+    port_pixel_path(raw, 0, cfg, out);
+    if (out[0] != 12'd990 || out[1] != 12'd0) report_error("model: black level");
+
+    // a hot pixel is replaced by its same-colour neighbours
+    cfg = '{ctrl: 32'h7, black_0: 32'h0, black_1: 32'h0, defect: 32'h100};
+    raw[10] = 12'hFFF;
+    raw[0] = 12'h000;
+    port_pixel_path(raw, 0, cfg, out);
+    if (out[10] != 12'd1000 || out[0] != 12'd1000) report_error("model: defect correction");
+
+    // saturated patches at the borders keep their colour (mirroring keeps the Bayer phase)
+    colour = COLOUR_DEFAULT;
+    for (int bayer = 0; bayer < 4; bayer++) begin
+      colour.bayer = 2'(bayer);
+      above = flat_line(4095, 0, 0, bayer, 1);
+      centre = flat_line(4095, 0, 0, bayer, 0);
+      for (int j = 0; j < BEATS; j += BEATS - 1) begin
+        beat = make_beat(above, centre, above, 0, j, colour);
+        if (beat != {16'd0, 16'd0, 16'd4095, 16'd0, 16'd0, 16'd4095})
+          report_error($sformatf("model: red border patch gives %h with pattern %0d", beat, bayer));
+      end
+      above = flat_line(0, 0, 4095, bayer, 0);
+      centre = flat_line(0, 0, 4095, bayer, 1);
+      beat = make_beat(above, centre, above, 1, BEATS - 1, colour);
+      if (beat != {16'd4095, 16'd0, 16'd0, 16'd4095, 16'd0, 16'd0})
+        report_error($sformatf("model: blue border patch gives %h with pattern %0d", beat, bayer));
+    end
+
+    // white balance saturates
+    if (white_balance(4095, 16'hFFFF) != 65535 || white_balance(1000, 16'h0180) != 1500)
+      report_error("model: white balance");
+
+    // packing
+    word = pack_word(raw, WORDS - 1, 9, 6);
+    if (word[121:120] != 2'b10 || word[125:122] != 4'd9 || word[127:126] != 2'd2 || word[11:0] != raw[1910])
+      report_error("model: packing");
+  endtask
+
+  // TESTS
+
+  // One frame for camera k; returns about when its frame valid falls
+  function automatic realtime add_frame(int k, realtime start, int lines, int period, int pattern = PATTERN_RANDOM,
+                                        int defects = 0);
+    frame_plan plan;
+    plan = make_plan(start, lines, period);
+    plan.pattern = pattern;
+    plan.defects = defects;
+    plans[k].push_back(plan);
+    return start + (plan.lead + (lines > 0 ? (lines - 1) * period + GOOD : 0) + plan.tail + 3) * RX_PERIOD;
+  endfunction
+
+  // Eight frame-aligned cameras at the real line period
+  task automatic test_workload();
+    realtime start;
+    power_on();
+    random_setups();
+    for (int k = 0; k < CAMERAS; k++) setups[k].deadline_offset = DEADLINE_DEFAULT + 256 * (7 - k);
+    apply_all_setups();
+    u_sink.check_order = 1;
+    u_sink.check_late = 1;
+    u_sink.measure = 1;
+    start = $realtime + 200.0;
+    for (int k = 0; k < CAMERAS; k++) void'(add_frame(k, start, 3, LINE_PERIOD));
+    time_limit = start + 60000.0;
+    wait_cameras_idle();
+    wait_stream_quiet(1000.0);
+    check_counters();
+    for (int k = 0; k < CAMERAS; k++) expect_rows(k, 2, "a frame of three lines");
+    if (u_sink.intervals_measured < 10) report_error($sformatf("only %0d line intervals measured", u_sink.intervals_measured));
+    $display("FIGURE line_cycles %0d", u_sink.line_cycles_max);
+    $display("FIGURE line_gap %0d", u_sink.line_gap_max);
+    $display("line intervals measured %0d", u_sink.intervals_measured);
+    if (u_sink.line_cycles_max > 972) report_error($sformatf("line_cycles %0d is over 972", u_sink.line_cycles_max));
+    if (u_sink.line_gap_max > 12) report_error($sformatf("line_gap %0d is over 12", u_sink.line_gap_max));
+  endtask
+
+  task automatic select_clock(bit clock_b);
+    clk_sel = clock_b;
+    #200.0;
+    core_period_ns = clock_b ? CLK_B_PERIOD : clk_a_period;
+  endtask
+
+  task automatic check_clock_status(bit clock_b);
+    reg_expect(REG_STATUS, {31'b0, clock_b}, 32'h1, "STATUS.CLK_B");
+  endtask
+
+  // r1 to r2 and back, twice, while the eight cameras run at the real line period
+  task automatic test_switch();
+    realtime start;
+    realtime at;
+    power_on(0, '1, 1);
+    random_setups();
+    apply_all_setups();
+    u_sink.check_late = 1;
+    u_sink.restart_phases();
+    start = $realtime + 200.0;
+    for (int k = 0; k < CAMERAS; k++) void'(add_frame(k, start, 2, LINE_PERIOD));
+    time_limit = start + 50000.0;
+    for (int i = 0; i < 4; i++) begin
+      at = start + 4000.0 + 4500.0 * i + (i >= 2 ? 4500.0 : 0.0) + 1.0 * $urandom_range(0, 1500);
+      while ($realtime < at) #100.0;
+      #(0.001 * $urandom_range(0, 1249));
+      select_clock(!clk_sel);
+      $display("[%0t] clk_sel %0b", $realtime, clk_sel);
+      #1000.0;
+      check_clock_status(clk_sel);
+    end
+    wait_cameras_idle();
+    wait_stream_quiet(1000.0);
+    check_counters();
+    for (int k = 0; k < CAMERAS; k++) expect_rows(k, 1, "a frame of two lines");
+    $display("narrowest m_axis_aclk phases: high %0.3f ns, low %0.3f ns", u_sink.narrowest_high, u_sink.narrowest_low);
+    if (u_sink.narrowest_high < 0.4705 || u_sink.narrowest_low < 0.4705)
+      report_error("an m_axis_aclk phase is narrower than 471 ps");
+  endtask
+
+  // Random ready on camera 7 (the farthest port), then a 12 us stall in mid-line
+  task automatic test_stall();
+    realtime start;
+    realtime stall_start;
+    bit [31:0] data;
+    int full_total;
+    int used [3] = '{2, 5, 7};
+    int period;
+    period = 750;
+    power_on(0, 8'b10100100);
+    random_setups();
+    apply_all_setups(8'b10100100);
+    start = $realtime + 200.0;
+    foreach (used[i]) void'(add_frame(used[i], start + 1600.0 * i, 7, period));
+    time_limit = start + 70000.0;
+
+    u_sink.ready_mode = u_sink.READY_RANDOM_CAMERA;
+    u_sink.ready_camera = 7;
+    u_sink.ready_percent = 40;
+    while ($realtime < start + 19500.0) #200.0;
+    u_sink.ready_mode = u_sink.READY_HIGH;
+    if (checkers[7].rows_checked < 2) report_error("camera 7 sent too few rows under random ready");
+
+    // the incoming lines are dropped, the line being sent stays whole
+    while ($realtime < start + 20500.0) #100.0;
+    while (u_sink.beat_index != BEATS / 2) @(negedge m_axis_aclk);
+    stall_start = $realtime;
+    foreach (used[i]) begin
+      full_from[used[i]] = stall_start;
+      full_to[used[i]] = stall_start + 22000.0;
+    end
+    u_sink.ready_mode = u_sink.READY_LOW;
+    $display("[%0t] ready held low in beat %0d of a camera %0d row", $realtime, u_sink.beat_index, u_sink.row_camera);
+    #12000.0;
+    u_sink.ready_mode = u_sink.READY_HIGH;
+
+    wait_cameras_idle();
+    wait_stream_quiet(1000.0);
+    check_counters();
+    full_total = 0;
+    foreach (used[i]) begin
+      reg_read(port_address(used[i], PORT_DROPS), data);
+      full_total += int'(data[15:0]);
+    end
+    if (full_total == 0) report_error("the stall dropped no line, so the full ring was not reached");
+    $display("lines dropped as FULL: %0d", full_total);
+  endtask
+
+  // Short, long and stray lines, flushes, frame gaps, a ring that wraps many times, settings between frames
+  task automatic test_lines();
+    realtime start;
+    realtime at;
+    frame_plan plan;
+    int period;
+    period = 1000;
+    power_on();
+    random_setups();
+    setups[2].stop = 3000;
+    setups[3].stop = 0;
+    setups[5].deadline_offset = 'h400;
+    apply_all_setups();
+    start = $realtime + 200.0;
+    time_limit = start + 70000.0;
+
+    // camera 0: short and long lines
+    plan = make_plan(start, 5, period);
+    plan.lengths[1] = GOOD - 1;
+    plan.lengths[4] = GOOD + 1;
+    plans[0].push_back(plan);
+    plans[0].push_back(make_plan(start + (5 * period + 100) * RX_PERIOD, 2, period));
+
+    // camera 1: line valid without frame valid, and frame valid falling inside a line
+    at = start + 800.0;
+    plans[1].push_back(make_plan(at, 2, period));
+    at += (2 * period + 100) * RX_PERIOD;
+    plan = make_plan(at, 2, period);
+    plan.stray_before = 1;
+    plan.fv_drop_line = 1;
+    plan.fv_drop_offset = 200;
+    plans[1].push_back(plan);
+    at += (3 * period + 100) * RX_PERIOD;
+    plans[1].push_back(make_plan(at, 2, period));
+
+    // camera 2: a flush between the frames and one at the end
+    at = add_frame(2, start + 1600.0, 2, period);
+    void'(add_frame(2, at + 4500.0, 2, period));
+
+    // camera 3: two empty frames, with flushes off
+    at = add_frame(3, start + 2400.0, 2, period);
+    at = add_frame(3, at + 1000.0, 0, period);
+    at = add_frame(3, at + 1000.0, 0, period);
+    void'(add_frame(3, at + 1000.0, 2, period));
+
+    // camera 4: two frames of bad lines only
+    at = add_frame(4, start + 3200.0, 2, period);
+    plan = make_plan(at + 1000.0, 1, period);
+    plan.lengths[0] = GOOD / 3;
+    plans[4].push_back(plan);
+    plan = make_plan(at + 1000.0 + (GOOD + 200) * RX_PERIOD, 1, period);
+    plan.lengths[0] = GOOD + 40;
+    plans[4].push_back(plan);
+    void'(add_frame(4, at + 2000.0 + (2 * GOOD + 400) * RX_PERIOD, 2, period));
+
+    // camera 5: lines back to back, so that its ring wraps many times
+    void'(add_frame(5, start + 4000.0, 8, 560));
+
+    // camera 6: long lines
+    plan = make_plan(start + 4800.0, 5, period);
+    plan.lengths[1] = GOOD + 1;
+    plan.lengths[4] = GOOD + 120;
+    plans[6].push_back(plan);
+    void'(add_frame(6, start + 4800.0 + (5 * period + 200) * RX_PERIOD, 2, period));
+
+    // camera 7: receiver and shadow settings written during a frame apply from the next one
+    at = add_frame(7, start + 5600.0, 2, period);
+    void'(add_frame(7, at + 1000.0, 3, period));
+    while (checkers[7].rows_checked < 1) #200.0;
+    reg_write(port_address(7, PORT_CTRL), {29'b0, 1'b1, 1'b1, 1'b1});
+    reg_write(port_address(7, PORT_BLACK_1), 32'h00200040);
+    reg_write(camera_address(7, CAM_GAIN_R), 32'h0333);
+    reg_write(camera_address(7, CAM_GAIN_B), 32'h0040);
+    reg_write(camera_address(7, CAM_FORMAT), 32'h2);
+
+    wait_cameras_idle();
+    wait_stream_quiet(1000.0);
+    check_counters();
+    expect_rows(0, 2, "short and long lines");
+    expect_rows(1, 3, "stray lines");
+    expect_rows(2, 4, "flushes");
+    expect_rows(3, 2, "empty frames");
+    expect_rows(4, 2, "frames of bad lines");
+    expect_rows(5, 7, "wrapping ring");
+    expect_rows(6, 2, "long lines");
+    expect_rows(7, 4, "settings between frames");
+    for (int f = 0; f < 2; f++) begin
+      if (checkers[2].rows_of_frame[f] != 2)
+        report_error($sformatf("camera 2 frame %0d of two lines gave %0d rows", f, checkers[2].rows_of_frame[f]));
+    end
+  endtask
+
+  // REGISTER RULES
+  task automatic register_rules();
+    bit [31:0] data;
+    int response;
+    bit [15:0] unmapped [$];
+
+    // defaults
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
+    reg_expect(REG_CTRL, 0);
+    reg_expect(REG_IRQ_STATUS, 0);
+    reg_expect(REG_IRQ_ENABLE, 0);
+    reg_expect(REG_ROWS, 0);
+    for (int k = 0; k < CAMERAS; k++) begin
+      reg_expect(camera_address(k, CAM_DEADLINE), DEADLINE_DEFAULT);
+      reg_expect(camera_address(k, CAM_GAIN_R), 'h100, 32'hFFFF);
+      reg_expect(camera_address(k, CAM_GAIN_G), 'h100, 32'hFFFF);
+      reg_expect(camera_address(k, CAM_GAIN_B), 'h100, 32'hFFFF);
+      reg_expect(camera_address(k, CAM_FORMAT), 0, 32'h3);
+      reg_expect(camera_address(k, CAM_ROWS), 0, 32'hFFFF);
+      reg_expect(camera_address(k, CAM_LOST), 0, 32'hFFFF);
+      reg_expect(port_address(k, PORT_CTRL), 0, 32'h7);
+      reg_expect(port_address(k, PORT_BLACK_0), 0, 32'h0FFF0FFF);
+      reg_expect(port_address(k, PORT_BLACK_1), 0, 32'h0FFF0FFF);
+      reg_expect(port_address(k, PORT_DEFECT), DEFECT_DEFAULT, 32'hFFF);
+      reg_expect(port_address(k, PORT_STOP), STOP_DEFAULT, 32'hFFFFFF);
+      reg_expect(port_address(k, PORT_DROPS), 0);
+      reg_expect(port_address(k, PORT_HIST_INFO), hist_bins, 32'h100FF, "HIST_INFO");
+      reg_expect(port_address(k, PORT_HIST), 0, 32'h3FFFFF);
+    end
+
+    // read only registers ignore writes
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_write(REG_ROWS, 32'h1234);
+    reg_expect(REG_ROWS, 0);
+    reg_write(camera_address(3, CAM_ROWS), 32'h55);
+    reg_expect(camera_address(3, CAM_ROWS), 0, 32'hFFFF);
+    reg_write(camera_address(3, CAM_LOST), 32'h55);
+    reg_expect(camera_address(3, CAM_LOST), 0, 32'hFFFF);
+    reg_write(port_address(5, PORT_DROPS), 32'h00010001);
+    reg_expect(port_address(5, PORT_DROPS), 0);
+    reg_write(port_address(5, PORT_HIST_INFO), 32'hFFFFFFFF);
+    reg_expect(port_address(5, PORT_HIST_INFO), hist_bins, 32'h100FF);
+
+    // shadow and port settings read back as written
+    reg_write(camera_address(3, CAM_DEADLINE), 32'h00ABCDEF);
+    reg_expect(camera_address(3, CAM_DEADLINE), 32'h00ABCDEF, 32'hFFFFFF);
+    reg_write(camera_address(2, CAM_GAIN_R), 32'h1234);
+    reg_write(camera_address(2, CAM_GAIN_G), 32'hFEDC);
+    reg_write(camera_address(2, CAM_GAIN_B), 32'h0001);
+    reg_write(camera_address(2, CAM_FORMAT), 32'h3);
+    reg_expect(camera_address(2, CAM_GAIN_R), 32'h1234, 32'hFFFF);
+    reg_expect(camera_address(2, CAM_GAIN_G), 32'hFEDC, 32'hFFFF);
+    reg_expect(camera_address(2, CAM_GAIN_B), 32'h0001, 32'hFFFF);
+    reg_expect(camera_address(2, CAM_FORMAT), 32'h3, 32'h3);
+    reg_write(port_address(4, PORT_BLACK_0), 32'h01230456);
+    reg_write(port_address(4, PORT_STOP), 32'h00FEDCBA);
+    reg_expect(port_address(4, PORT_BLACK_0), 32'h01230456, 32'h0FFF0FFF);
+    reg_expect(port_address(4, PORT_STOP), 32'h00FEDCBA, 32'hFFFFFF);
+    reg_write(REG_IRQ_ENABLE, 32'h1FFFF);
+    reg_expect(REG_IRQ_ENABLE, 32'h1FFFF, 32'h1FFFF);
+    if (irq !== 1'b0) report_error("irq high with no status bit set");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+
+    // unmapped addresses read 0 and ignore writes
+    unmapped = '{16'h0018, 16'h001C, 16'h00FC, 16'h011C, 16'h01FC, 16'h0200, 16'h0FFC, 16'h1020, 16'h11FC,
+                 16'(16'h1200 + 4 * hist_bins), 16'h13FC, 16'h2FFC, 16'h3000, 16'h7FFC, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFFFFFF);
+      reg_expect(unmapped[i], 0, 32'hFFFFFFFF, "unmapped");
+    end
+
+    // only word accesses
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      ahb_transfer(1, camera_address(1, CAM_DEADLINE), 32'h00000777, 3'(size), 0, data, response);
+      if (response != RESP_ERROR) report_error($sformatf("write with hsize %0d: %s", size, response_name(response)));
+      ahb_transfer(0, camera_address(1, CAM_DEADLINE), 0, 3'(size), 0, data, response);
+      if (response != RESP_ERROR) report_error($sformatf("read with hsize %0d: %s", size, response_name(response)));
+    end
+    reg_expect(camera_address(1, CAM_DEADLINE), DEADLINE_DEFAULT, 32'hFFFFFF, "after non-word writes");
+
+    // a transfer with hsel low is not taken
+    begin
+      ahb_request request;
+      request = new();
+      request.kind = AHB_HSEL_LOW;
+      request.write = 1;
+      request.address = camera_address(1, CAM_DEADLINE);
+      request.wdata = 32'h00000999;
+      ahb_queue.push_back(request);
+      while (!request.done) @(ahb_done);
+    end
+    reg_expect(camera_address(1, CAM_DEADLINE), DEADLINE_DEFAULT, 32'hFFFFFF, "after a transfer with hsel low");
+
+    // restore
+    reg_write(camera_address(3, CAM_DEADLINE), DEADLINE_DEFAULT);
+    reg_write(port_address(4, PORT_BLACK_0), 0);
+    reg_write(port_address(4, PORT_STOP), STOP_DEFAULT);
+  endtask
+
+  function automatic bit [95:0] two_pixels(int r, int g, int b);
+    return {16'(b), 16'(g), 16'(r), 16'(b), 16'(g), 16'(r)};
+  endfunction
+
+  task automatic test_border();
+    realtime start;
+    int period;
+    bit [31:0] data;
+    int used [4] = '{4, 5, 6, 7};
+    period = 750;
+    scan_clk_run = 1;
+    power_on(0, 8'hF0);
+    register_rules();
+    scan_clk_run = 0;
+
+    // patches in each Bayer pattern; filter, defect correction, black level and gains on two of them
+    random_setups();
+    foreach (used[i]) begin
+      int k;
+      k = used[i];
+      patch_colour[k] = i;
+      setups[k].colour.bayer = 2'(i);
+      setups[k].filter_bypass = (i % 2 == 0);
+      setups[k].defect_en = (i >= 2);
+      setups[k].threshold = 150;
+      if (i < 2) begin
+        setups[k].black = '{0, 0, 0, 0};
+        setups[k].colour.gain_r = 16'h0100;
+        setups[k].colour.gain_g = 16'h0100;
+        setups[k].colour.gain_b = 16'h0100;
+      end
+    end
+    setups[6].colour.gain_r = 16'hFFFF;
+    setups[6].colour.gain_g = 16'h0123;
+    setups[6].colour.gain_b = 16'h4000;
+    apply_all_setups(8'hF0);
+    reg_write(REG_IRQ_ENABLE, 32'h10);
+
+    start = $realtime + 200.0;
+    time_limit = start + 50000.0;
+    foreach (used[i]) begin
+      realtime at;
+      at = add_frame(used[i], start + 1250.0 * i, 4, period, PATTERN_PATCHES, used[i] >= 6 ? 24 : 0);
+      void'(add_frame(used[i], at + 500.0, 1, period));
+    end
+
+    // histograms of the first frame, and its interrupt
+    while (!hist_done_valid[4] || !hist_done_valid[7]) #200.0;
+    #1000.0;
+    if (irq !== 1'b1) report_error("irq is not high after port 4 finished a frame");
+    reg_expect(REG_IRQ_STATUS, 32'h10, 32'h10, "IRQ_STATUS.FRAME");
+    reg_write(REG_IRQ_STATUS, 32'h10);
+    @(posedge hclk);
+    #0.5;
+    if (irq !== 1'b0) report_error("irq still high after IRQ_STATUS was cleared");
+    checks::check_histogram(4);
+    checks::check_histogram(7);
+
+    wait_cameras_idle();
+    wait_stream_quiet(1000.0);
+    check_counters();
+    foreach (used[i]) expect_rows(used[i], 4, "a frame of four lines");
+
+    // the patches come out as pure colours at the corners, with unit gains and no black level
+    for (int k = 4; k < 6; k++) begin
+      checks::check_corner(k, 0, 0, two_pixels(4095, 0, 0), two_pixels(0, 4095, 0));
+      checks::check_corner(k, 0, 3, two_pixels(0, 0, 4095), two_pixels(4095, 0, 0));
+    end
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[7:5] != 3'h7) report_error($sformatf("IRQ_STATUS.FRAME is 0x%02h after ports 4 to 7 finished frames", data[7:0]));
+  endtask
+
+  task automatic test_registers();
+    scan_clk_run = 1;
+    power_on(0, 8'hFF);
+    register_rules();
+  endtask
+
+  // RESETS
+
+  // Count m_axis_aclk rises over a time
+  task automatic count_clock(real length, output int rises);
+    int first;
+    first = int'(u_sink.cycle);
+    #(length);
+    rises = int'(u_sink.cycle) - first;
+  endtask
+
+  // A read whose address phase falls in the hclk cycle right after a reset's release
+  task automatic read_after_release(bit [15:0] address, output bit [31:0] data, output int response);
+    ahb_transfer(0, address, 0, 3'd2, 1, data, response);
+  endtask
+
+  task automatic check_defaults_after_core_reset(bit [7:0] mask);
+    reg_expect(REG_CTRL, 0, 32'h1, "CTRL after core reset");
+    reg_expect(REG_ROWS, 0, 32'hFFFFFFFF, "ROWS after core reset");
+    reg_expect(REG_IRQ_STATUS, 0, 32'h1FFFF, "IRQ_STATUS after core reset");
+    for (int k = 0; k < CAMERAS; k++) begin
+      if (!mask[k]) continue;
+      reg_expect(camera_address(k, CAM_GAIN_R), 'h100, 32'hFFFF, "GAIN_R after core reset");
+      reg_expect(camera_address(k, CAM_ROWS), 0, 32'hFFFF, "camera ROWS after core reset");
+      reg_expect(port_address(k, PORT_CTRL), 0, 32'h7, "port CTRL after core reset");
+      reg_expect(port_address(k, PORT_DROPS), 0, 32'hFFFFFFFF, "DROPS after core reset");
+    end
+  endtask
+
+  int deadline_before [CAMERAS];
+
+  // Core reset in mid-traffic, with an access in flight, one during it and one in the first cycle after
+  task automatic core_reset_in_traffic(string where, bit [7:0] mask);
+    bit [31:0] data;
+    int response;
+    int rises;
+    bit [31:0] in_flight_data;
+    int in_flight;
+    while (u_sink.beat_index < 300) @(negedge m_axis_aclk);
+    fork
+      ahb_transfer(0, camera_address(5, CAM_DEADLINE), 0, 3'd2, 0, in_flight_data, in_flight);
+      begin
+        repeat (3) @(posedge hclk);
+        #1.7;
+        core_reset_begin();
+        #40.0;
+        count_clock(50.0, rises);
+        #(RESET_NS - 90.0);
+        @(posedge hclk);
+        #0.2;
+        core_rst_n = 1;
+        #0.3;
+      end
+    join
+    if (in_flight == RESP_OKAY && in_flight_data != deadline_before[5])
+      report_error($sformatf("%s: read in flight at core reset gave 0x%08h", where, in_flight_data));
+    if (in_flight != RESP_OKAY && in_flight != RESP_ERROR)
+      report_error($sformatf("%s: read in flight at core reset: %s", where, response_name(in_flight)));
+    if (rises < 30) report_error($sformatf("%s: m_axis_aclk rose %0d times in 50 ns of core reset", where, rises));
+
+    // first hclk cycle after the release
+    read_after_release(camera_address(2, CAM_DEADLINE), data, response);
+    if (response == RESP_OKAY && data != DEADLINE_DEFAULT)
+      report_error($sformatf("%s: first read after core reset gave 0x%08h", where, data));
+    if (response != RESP_OKAY && response != RESP_ERROR)
+      report_error($sformatf("%s: first read after core reset: %s", where, response_name(response)));
+    $display("[%0t] %s: access in flight %s, first access after release %s", $realtime, where,
+             response_name(in_flight), response_name(response));
+    wait_core_ready();
+    check_defaults_after_core_reset(mask);
+    apply_all_setups_in_traffic(mask);
+  endtask
+
+  task automatic core_reset_during_access();
+    bit [31:0] data;
+    int response;
+    fork
+      begin
+        #30.0;
+        ahb_transfer(0, REG_ID, 0, 3'd2, 0, data, response);
+        if (response != RESP_ERROR) report_error($sformatf("access during core reset: %s", response_name(response)));
+      end
+      core_reset_pulse();
+    join
+  endtask
+
+  // Core reset swept over the hclk cycles of a camera register access
+  task automatic core_reset_sweep(bit write, int cycles);
+    bit [31:0] data;
+    int response;
+    int okays;
+    okays = 0;
+    for (int c = 0; c <= cycles; c++) begin
+      reg_write(camera_address(1, CAM_GAIN_R), 32'h0155);
+      fork
+        ahb_transfer(write, camera_address(1, CAM_GAIN_R), 32'h0166, 3'd2, 0, data, response);
+        begin
+          @(posedge hclk);
+          repeat (c) @(posedge hclk);
+          #(0.001 * $urandom_range(0, 3999));
+          core_reset_pulse();
+        end
+      join
+      if (response != RESP_OKAY && response != RESP_ERROR)
+        report_error($sformatf("core reset in cycle %0d of an access: %s", c, response_name(response)));
+      if (!write && response == RESP_OKAY && data[15:0] != 16'h0155)
+        report_error($sformatf("core reset in cycle %0d of a read: data 0x%08h", c, data));
+      if (response == RESP_OKAY) okays++;
+      wait_core_ready();
+      reg_expect(camera_address(1, CAM_GAIN_R), 'h100, 32'hFFFF, "GAIN_R after core reset");
+    end
+    $display("core reset swept over %0d cycles of a %s: %0d OKAY", cycles + 1, write ? "write" : "read", okays);
+  endtask
+
+  task automatic test_reset_core();
+    realtime start;
+    int used [1] = '{0};
+    int period;
+    period = 600;
+    power_on(0, 8'h01);
+    random_setups();
+    apply_all_setups(8'h01);
+    for (int k = 0; k < CAMERAS; k++) deadline_before[k] = setups[k].deadline_offset;
+    start = $realtime + 200.0;
+    time_limit = start + 70000.0;
+    foreach (used[i]) void'(add_frame(used[i], start + 1250.0 * i, 2, period));
+
+    // in mid-traffic, with accesses before, during and right after
+    core_reset_in_traffic("r1", 8'h01);
+    wait_cameras_idle();
+
+    // an access during core reset, and core reset in each cycle of an access
+    core_reset_during_access();
+    wait_core_ready();
+    core_reset_sweep(0, ahb_wait_max + 2);
+    core_reset_sweep(1, ahb_wait_max + 2);
+
+    // core reset at points of a camera line
+    begin
+      int offsets [3] = '{3, 479, 490};
+      foreach (offsets[i]) begin
+        apply_setup(0);
+        plans[0].push_back(make_plan($realtime + 100.0, 1, 600));
+        while (!cam_lv[0]) @(negedge rx_clk[0]);
+        repeat (offsets[i]) @(negedge rx_clk[0]);
+        #(0.001 * $urandom_range(0, 6666));
+        core_reset_pulse();
+        wait_cameras_idle();
+        wait_core_ready();
+      end
+    end
+
+    // traffic again after all of these
+    apply_all_setups(8'h01);
+    start = $realtime + 200.0;
+    foreach (used[i]) void'(add_frame(used[i], start + 1250.0 * i, 2, period));
+    wait_cameras_idle();
+    wait_stream_quiet(1000.0);
+    check_counters();
+    foreach (used[i]) if (checkers[used[i]].rows_checked != 1)
+      report_error($sformatf("camera %0d gave %0d rows after the last core reset", used[i], checkers[used[i]].rows_checked));
+  endtask
+
+  // Core reset in r2 and during a switch; the clock mux keeps clk_core running
+  task automatic test_reset_r2();
+    realtime start;
+    int rises;
+    int used [1] = '{7};
+    int period;
+    period = 600;
+    power_on(1, 8'h80);
+    random_setups();
+    apply_all_setups(8'h80);
+    for (int k = 0; k < CAMERAS; k++) deadline_before[k] = setups[k].deadline_offset;
+    start = $realtime + 200.0;
+    time_limit = start + 50000.0;
+    foreach (used[i]) void'(add_frame(used[i], start + 2000.0 * i, 2, period));
+    check_clock_status(1);
+
+    core_reset_in_traffic("r2", 8'h80);
+    check_clock_status(1);
+    wait_cameras_idle();
+    start = $realtime + 200.0;
+    foreach (used[i]) void'(add_frame(used[i], start + 1250.0 * i, 2, period));
+
+    // during a switch back to clk_a
+    while (u_sink.beat_index < 300) @(negedge m_axis_aclk);
+    clk_sel = 0;
+    #3.1;
+    core_reset_begin();
+    count_clock(RESET_NS - 10.0, rises);
+    core_rst_n = 1;
+    if (rises < 50) report_error($sformatf("m_axis_aclk rose %0d times in a core reset during a switch", rises));
+    core_period_ns = clk_a_period;
+    wait_core_ready();
+    check_clock_status(0);
+    count_clock(94.3, rises);
+    if (rises < 99 || rises > 101) report_error($sformatf("clk_core rose %0d times in 100 clk_a periods", rises));
+    apply_all_setups_in_traffic(8'h80);
+    wait_cameras_idle();
+    start = $realtime + 200.0;
+    foreach (used[i]) void'(add_frame(used[i], start + 1250.0 * i, 2, period));
+    wait_cameras_idle();
+    wait_stream_quiet(1000.0);
+    check_counters();
+    foreach (used[i]) if (checkers[used[i]].rows_checked == 0)
+      report_error($sformatf("camera %0d sent no row after the core reset during a switch", used[i]));
+  endtask
+
+  task automatic test_reset_rx();
+    realtime start;
+    frame_plan plan;
+    int rows_before [CAMERAS];
+    int period;
+    int used [4] = '{1, 3, 4, 6};
+    int offsets [8] = '{0, 2, 240, 478, 479, 480, 483, 500};
+    period = 600;
+    power_on(0, 8'b01011010);
+    random_setups();
+    setups[3].deadline_offset = 'h400;
+    apply_all_setups(8'b01011010);
+    start = $realtime + 200.0;
+    time_limit = start + 80000.0;
+
+    // each receiver reset alone, at points of a line and of its crossing into the core
+    foreach (used[i]) begin
+      realtime at;
+      at = start + 1250.0 * i;
+      for (int t = 0; t < 2; t++) begin
+        plan = make_plan(at, 2, period);
+        plan.reset_line = 1;
+        plan.reset_offset = offsets[2 * i + t];
+        plans[used[i]].push_back(plan);
+        at += (6 + period + GOOD + 6 + 200) * RX_PERIOD;
+      end
+      if (used[i] == 1 || used[i] == 3) plans[used[i]].push_back(make_plan(at, 2, period));
+    end
+    wait_cameras_idle();
+    wait_stream_quiet(1000.0);
+    for (int k = 0; k < CAMERAS; k++) rows_before[k] = checkers[k].rows_checked;
+
+    // Camera 3's line is being sent while ready is low and its receiver resets. Camera 1's line waits behind it,
+    // and its receiver resets in the next line. Both lines are kept.
+    // camera 1 starts one line period early, so that its line 1 ends with camera 3's line 0
+    start = $realtime + 200.0 + period * RX_PERIOD;
+    plan = make_plan(start - period * RX_PERIOD, 3, period);
+    plan.reset_line = 2;
+    plan.reset_offset = 40;
+    plans[1].push_back(plan);
+    plans[3].push_back(make_plan(start, 1, period));
+
+    // line valid, and frame valid, rising in the first cycle after a release
+    plan = make_plan(start - 2500.0, 2, period);
+    plan.reset_before_line = 1;
+    plans[4].push_back(plan);
+    plans[4].push_back(make_plan(start - 2500.0 + (2 * period + 200) * RX_PERIOD, 2, period));
+    plan = make_plan(start - 1000.0, 1, period);
+    plan.reset_before_frame = 1;
+    plans[6].push_back(plan);
+    plans[6].push_back(make_plan(start - 1000.0 + (period + 200) * RX_PERIOD, 2, period));
+
+    while (!(u_sink.beat_index > 200 && u_sink.row_camera == 3)) @(negedge m_axis_aclk);
+    u_sink.ready_mode = u_sink.READY_LOW;
+    #300.0;
+    rx_reset_pulse(3);
+    while ($realtime < start + (6 + period + 40) * RX_PERIOD + 400.0) #100.0;
+    u_sink.ready_mode = u_sink.READY_HIGH;
+    wait_cameras_idle();
+    wait_stream_quiet(1000.0);
+    check_counters();
+    // each kept line gives its row: camera 1 the last row of its previous frame and rows 0 and 1, camera 3 one row
+    if (checkers[1].rows_checked != rows_before[1] + 2)
+      report_error($sformatf("camera 1 gave %0d rows, the line that waited among them", checkers[1].rows_checked - rows_before[1]));
+    if (checkers[3].rows_checked != rows_before[3] + 1)
+      report_error($sformatf("camera 3 gave %0d rows from the line being sent", checkers[3].rows_checked - rows_before[3]));
+  endtask
+
+  // hresetn released just after an hclk rise; cycles 1 and 2 are ignored, cycle 3 is served
+  task automatic first_cycles_after_hreset(bit [15:0] address, bit [31:0] value);
+    bit [31:0] data;
+    ahb_request request;
+    request = new();
+    request.kind = AHB_FIRST_CYCLES;
+    request.address = address;
+    request.wdata = 32'h00000AAA;
+    ahb_queue.push_back(request);
+    while (!request.done) @(ahb_done);
+    reg_read(address, data);
+    if (data != value) report_error($sformatf("a write in the first cycle after hresetn was taken: 0x%08h", data));
+  endtask
+
+  task automatic hreset_then_release();
+    hresetn = 0;
+    #(RESET_NS);
+    @(posedge hclk);
+    #0.2;
+    hresetn = 1;
+  endtask
+
+  // hresetn swept over the hclk cycles of an access
+  task automatic hreset_sweep(bit write, int cycles);
+    bit [31:0] data;
+    int response;
+    int taken;
+    taken = 0;
+    for (int c = 0; c <= cycles; c++) begin
+      reg_write(camera_address(4, CAM_DEADLINE), 32'h00001111);
+      fork
+        ahb_transfer(write, camera_address(4, CAM_DEADLINE), 32'h00002222, 3'd2, 0, data, response);
+        begin
+          @(posedge hclk);
+          repeat (c) @(posedge hclk);
+          #(0.001 * $urandom_range(0, 3999));
+          hreset_then_release();
+        end
+      join
+      if (response == RESP_TIMEOUT) report_error($sformatf("hresetn in cycle %0d of an access: timeout", c));
+      if (!write && response == RESP_OKAY && data != 32'h00001111)
+        report_error($sformatf("hresetn in cycle %0d of a read: 0x%08h", c, data));
+      first_cycles_after_hreset(REG_IRQ_ENABLE, 32'h0);
+      reg_read(camera_address(4, CAM_DEADLINE), data);
+      if (data != 32'h00001111 && !(write && data == 32'h00002222))
+        report_error($sformatf("hresetn in cycle %0d of an access left DEADLINE at 0x%08h", c, data));
+      if (data == 32'h00002222) taken++;
+    end
+    reg_write(camera_address(4, CAM_DEADLINE), 32'(setups[4].deadline_offset));
+    $display("hresetn swept over %0d cycles of a %s: %0d writes taken", cycles + 1, write ? "write" : "read", taken);
+  endtask
+
+  task automatic test_reset_ahb();
+    realtime start;
+    bit [31:0] data;
+    int response;
+    int used [1] = '{6};
+    int period;
+    period = 600;
+    power_on(0, 8'h40);
+    random_setups();
+    apply_all_setups(8'h40);
+    start = $realtime + 200.0;
+    time_limit = start + 60000.0;
+    foreach (used[i]) void'(add_frame(used[i], start + 2000.0 * i, 5, period));
+
+    // in mid-traffic, with a read in flight
+    while ($realtime < start + 4000.0) #200.0;
+    fork
+      ahb_transfer(0, camera_address(6, CAM_GAIN_G), 0, 3'd2, 0, data, response);
+      begin
+        repeat (3) @(posedge hclk);
+        hreset_then_release();
+      end
+    join
+    if (response != RESP_ABORTED && !(response == RESP_OKAY && data[15:0] == setups[6].colour.gain_g))
+      report_error($sformatf("read in flight at hresetn: %s 0x%08h", response_name(response), data));
+    first_cycles_after_hreset(camera_address(6, CAM_DEADLINE), 32'(setups[6].deadline_offset));
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID after hresetn");
+
+    // in each cycle of a write and of a read
+    hreset_sweep(1, ahb_wait_max + 3);
+    hreset_sweep(0, ahb_wait_max + 3);
+
+    wait_cameras_idle();
+    wait_stream_quiet(1000.0);
+    check_counters();
+    foreach (used[i]) expect_rows(used[i], 4, "hresetn leaves the core running");
+  endtask
+
+  // From a random start (with the plusargs of the run), then every reset together in mid-traffic
+  task automatic test_reset_all();
+    realtime start;
+    int rises;
+    int used [2] = '{2, 5};
+    int period;
+    period = 600;
+    power_on(0, 8'h24);
+    random_setups();
+    apply_all_setups(8'h24);
+    start = $realtime + 200.0;
+    time_limit = start + 60000.0;
+    foreach (used[i]) void'(add_frame(used[i], start + 2000.0 * i, 2, period));
+
+    while (u_sink.beat_index < 300) @(negedge m_axis_aclk);
+    hresetn = 0;
+    rx_rst_seq_n = '0;
+    core_reset_begin();
+    count_clock(RESET_NS - 10.0, rises);
+    #10.0;
+    @(posedge hclk);
+    #0.2;
+    hresetn = 1;
+    core_rst_n = 1;
+    rx_rst_seq_n = '1;
+    if (rises < 80) report_error($sformatf("m_axis_aclk rose %0d times in 90 ns of reset", rises));
+    first_cycles_after_hreset(REG_IRQ_ENABLE, 32'h0);
+    wait_core_ready();
+    check_defaults_after_core_reset(8'h24);
+    apply_all_setups_in_traffic(8'h24);
+
+    wait_cameras_idle();
+    start = $realtime + 200.0;
+    foreach (used[i]) void'(add_frame(used[i], start + 2000.0 * i, 3, period));
+    wait_cameras_idle();
+    wait_stream_quiet(1000.0);
+    check_counters();
+    foreach (used[i]) if (checkers[used[i]].rows_checked != 2)
+      report_error($sformatf("camera %0d gave %0d rows after the resets", used[i], checkers[used[i]].rows_checked));
+  endtask
+
+  // MAIN
+  initial begin
+    for (int k = 0; k < CAMERAS; k++) begin
+      rx_rst_seq_n[k] = 0;
+      patch_colour[k] = 0;
+    end
+    hresetn = 0;
+    core_rst_n = 0;
+    clk_sel = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    #0.001;
+    $timeformat(-9, 1, " ns", 12);
+    model_self_test();
+    $display("test %s, seed %0d, clk_a %0.3f ns", test, seed, clk_a_period);
+    case (test)
+      "workload": test_workload();
+      "switch": test_switch();
+      "stall": test_stall();
+      "lines": test_lines();
+      "border": test_border();
+      "registers": test_registers();
+      "reset_core": test_reset_core();
+      "reset_r2": test_reset_r2();
+      "reset_rx": test_reset_rx();
+      "reset_ahb": test_reset_ahb();
+      "reset_all": test_reset_all();
+      default: report_error($sformatf("no test named %s", test));
+    endcase
+    $display("rows %0d, checked %0d, at %0.1f us", u_sink.rows_seen, u_sink.rows_matched, $realtime / 1000.0);
+    if (errors > 0) begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
