@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed by reading and arithmetic against the requirements before design work
+began, and again after a second reading of the fixed plan. Each row gives a case that fails, how
+serious it is, the fix adopted or the reason for none, and the test or run that covers it. Runs
+named in the last column are those of the testbench (``workload``, ``switch``, ``reset_core``, ``reset_r2``, ``reset_rx``, ``reset_ahb``, ``reset_all``,
+``stall``, ``lines``, ``border``), the Murphi models (``line_link``, ``context_pass``), the cell
+count of each synthesis in the run table, and sign-off checks by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Ready reaches a port through three channel registers and the port's input register, so a
+       port goes on sending for about 8 cycles after the receive FIFO fills. With a three-word FIFO
+       about six words of each new line are lost.
+     - serious
+     - 16-word receive FIFO, and ready only while the FIFO has room for every word that can be in
+       flight from the farthest port (7 words or fewer held, 9 in flight).
+     - ``stall`` (random TREADY on lines of ``u_port7``, every word checked); ``line_link``
+   * - R2
+     - The platform's SRAM models OR a write into the old word and drive X while idle. In the port
+       ring, line 1 word 64 lands on line 0 word 0 and reads back as their OR, and in four states
+       every first write reads back X.
+     - serious
+     - Our own models of the three macros (plain overwrite, read data for one cycle), named in
+       both sign-off configurations; every read registered in the cycle after it.
+     - ``lines`` (several lines through one port, so the ring wraps); sign-off ``bench`` and
+       ``macros``; the four-state run after reset
+   * - R3
+     - Border replication copies an R sample into the G and B positions, so a saturated red patch
+       at the edge gives (4095, 2048, 1024) in place of (4095, 0, 0).
+     - minor
+     - Mirror about the edge pixel, which keeps the Bayer phase.
+     - ``border`` (saturated colour patches on all four borders, checked against the reference
+       model)
+   * - R4
+     - The throughput figure was a mean, so one gap of 25 cycles among gaps of 10 passes 972.
+     - minor
+     - ``FIGURE line_cycles`` is the largest line period and ``FIGURE line_gap`` the largest gap,
+       both held by locked goals (972 and 12).
+     - ``workload``; sign-off ``goals``
+   * - R5
+     - The window is centred on the previous line, so a frame's last row is never output. A
+       separate pass for it misses deadlines in r2 with frame-aligned cameras (the eighth line 0
+       starts 14.9 us after its request, against 10.9 us).
+     - serious
+     - Each line's pass outputs the row above it. A frame's first line outputs the previous
+       frame's last row, start of frame goes on the second line's pass, and a stopped camera's
+       last row comes out with the flush.
+     - ``lines`` (every frame of N lines gives exactly N rows per camera, in order, also when a
+       camera stops)
+   * - R6
+     - With TREADY low for 3.4 us in r2, the camera's next line overwrites 67 words of the line
+       being sent, which then leaves with correct framing and wrong pixels.
+     - serious
+     - The line writer never writes a slot holding an unsent word of a complete line; the incoming
+       line is dropped and counted.
+     - ``stall`` (TREADY low for 12 us in mid-line); ``line_link``
+   * - R7
+     - The stream port had no clock of its own. A sink on clk_a misses the 45% budget by an
+       unknown tree delay, and after a switch to r2 takes one beat in three twice.
+     - serious
+     - Output ``m_axis_aclk``, forwarded from the clk_core tree and defined as a generated clock on
+       the port; the stream budgets count from it at the pin.
+     - ``switch`` (sink on ``m_axis_aclk``); sign-off ``sdc`` and ``slack`` in r1 and r2
+   * - R8
+     - The clock mux was reset by core_rst_n synchronized on clk_core. The reset closes both
+       gates, clk_core stops, and the synchronizer never sees the edge that would release it.
+     - serious
+     - The mux's flops take no reset through clk_core. The first fix, a reset synchronized on
+       each source, was itself faulty (case A), and case A's fix removes the reset from the mux.
+     - ``reset_core`` and ``reset_r2`` (core reset in mid-traffic in r1, in r2 and during a switch); ``switch``; the four-state run
+   * - R9
+     - A one-bit line tag cannot tell frame k from frame k + 2, so after a stall of two frames the
+       top builds a window from stale history and misses two starts of frame.
+     - minor
+     - The request carries the line number, a 4-bit frame number and a lost flag; the top drops
+       the history when they show a gap.
+     - ``stall`` (a two-frame stall on one camera)
+   * - R10
+     - The locked cell counts are twice each level's estimate, so the size check lets synthesis
+       reach three times the estimate.
+     - serious (as raised)
+     - None. The counts are estimates, synthesis settings alone move a count by half, and the
+       locked count is only a ceiling. The planned size is reached with ``HIST_BINS`` and
+       measured at every synthesis.
+     - synthesis cell count in the run table; sign-off ``size``
+   * - R11
+     - Setting ``HIST_BINS`` to reach 24,000 cells could add about 1,300 flip-flops of bins that
+       nobody asked for.
+     - minor
+     - None. The requirements accept 48 to 96 bins and name the bins as the sizing parameter, and
+       every bin is histogram function. Nothing else is added to reach a size.
+     - synthesis cell count at 64 bins and at the chosen value
+   * - A
+     - A core reset bypassed the mux interlock. In reset each source's gate followed
+       ``clk_sel`` on its own clock without waiting for the other gate, so with clk_core on clk_b,
+       core reset low and ``clk_sel`` changing to clk_a, clk_core could be low for only 0.04 ns
+       where 0.47 ns is required.
+     - serious
+     - The core reset is removed from the select synchronizers. Each enable is its own select
+       AND NOT the other source's synchronized enable, which settles from any start state while
+       both clocks run, and clk_core keeps running through a core reset.
+     - ``switch`` (core reset during a switch, pulse widths measured); sign-off ``slack``
+       (pulse width) and ``crossings``
+   * - B
+     - The last row of each frame took the next frame's white-balance gains, because the shadow
+       copy was made at the pass of line 0, which outputs the previous frame's last row.
+     - serious
+     - The shadow settings are copied at the pass that outputs row 0 (the second line's pass, the
+       one marked start of frame), and that pass takes its settings from the shadow word it read.
+     - ``lines`` (gains changed during a frame, every row checked); ``context_pass``
+   * - C
+     - The top's IR analysis had no load for the eight partitions, which hold most of the cells
+       and eight 3 mW SRAMs.
+     - serious
+     - The top's analysis loads each partition with its own sign-off run's power, the sign-off
+       default for a hardened block, including its SRAM's 3 mW. The top's run fails when a
+       partition has no such run.
+     - sign-off ``power``, ``ir`` and ``levels`` at the top
+   * - M1
+     - Found by the line model. A line dropped while the previous line of its port waits for its
+       grant, or while a complete line is queued behind the line being sent, was reported on the
+       wrong request, and the request after the gap had ``req_lost`` = 0.
+     - serious
+     - The lost flag is kept with each completed line and shown by that line's request. A flush
+       shows the flag and leaves it for the next line.
+     - ``stall`` (both cases as directed tests); ``line_link``
+   * - M2
+     - Found by the line model. Without the grant mask a flush is granted twice, and if the port
+       raises its next request in the cycle of a grant, the mask never clears and the port is
+       never granted again.
+     - serious
+     - The scheduler masks a granted port until it sees ``req_valid`` low, and a port keeps
+       ``req_valid`` low for at least one cycle after every grant.
+     - ``lines`` (a flush followed at once by a queued line); ``line_link``
+   * - M3
+     - Found by the context model. An AHB ROWS read made in the free cycles of a pass sequence
+       returns the count from before that pass.
+     - minor
+     - Camera register accesses run only between pass sequences.
+     - ``workload`` (ROWS reads during traffic); ``context_pass``
