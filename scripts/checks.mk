@@ -1,0 +1,204 @@
+include tools/checks.mk
+
+# OWN CHECKS
+# The targets that sign-off does not measure, on the final databases of both levels. Each fails
+# on a miss and on anything that keeps it from running.
+CHECKS ?= $(BUILD)/checks
+CHECK_THREADS ?= 4
+PORT_FINAL ?= $(PORT)/6_final
+TOP_FINAL ?= $(TOP)/6_final
+# ASAP7 has one set of extraction rules, so one SPEF a level serves every corner.
+PORT_SPEF ?= $(PORT_FINAL).spef
+TOP_SPEF ?= $(TOP_FINAL).spef
+
+# The final stage writes its netlist, DEF and SPEF beside the database.
+$(PORT)/6_final.v $(PORT)/6_final.def $(PORT)/6_final.spef: $(PORT)/6_final.odb ;
+$(TOP)/6_final.v $(TOP)/6_final.def $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
+
+KIT_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+SRAM_MODELS := $(sort $(wildcard macros/*.sv))
+
+.PHONY: checks check-clocks check-flat-timing check-vt check-floorplan check-scan check-reset-x \
+	checks-refuse check-clocks-refuses check-flat-timing-refuses check-vt-refuses check-floorplan-refuses \
+	check-scan-refuses check-reset-x-refuses signoff
+
+checks: check-clocks check-flat-timing check-vt check-floorplan check-scan check-reset-x
+
+# FLAT TIMING AND CLOCKS
+# One run a mode and corner, with every partition's netlist and parasitics under the top.
+FLAT_CLOCK_RUNS := r1_SS r1_FF r1_TT r2_SS r2_FF r2_TT
+FLAT_TIMING_RUNS := r1_SS r1_FF r2_SS r2_FF shift_SS shift_FF
+
+# $(call flat_run,REPORT,MODE,CORNER,PORT_SPEF)
+define flat_run
+	@mkdir -p $(dir $1)
+	rm -f $1
+	env PLATFORM_DIR=$(PLATFORM_DIR) MODE=$2 CORNER=$3 TOP_NETLIST=$(TOP_FINAL).v PORT_NETLIST=$(PORT_FINAL).v \
+	  TOP_SPEF=$(TOP_SPEF) PORT_SPEF=$4 REPORT=$1 \
+	  $(FLAT_STA) scripts/flat_timing.tcl > $(basename $1).log 2>&1 || { tail -20 $(basename $1).log; exit 1; }
+endef
+
+$(CHECKS)/flat/%.txt: $(PORT_FINAL).v $(TOP_FINAL).v $(PORT_SPEF) $(TOP_SPEF) scripts/flat_timing.tcl \
+    $(wildcard constraints/lsched_top.*.sdc) constraints/derates.sdc
+	$(call flat_run,$@,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(PORT_SPEF))
+
+check-clocks: $(FLAT_CLOCK_RUNS:%=$(CHECKS)/flat/%.txt)
+	python3 -B scripts/check_clocks.py $(foreach sdc,$(wildcard constraints/*.sdc),--sdc $(sdc)) $^
+
+check-flat-timing: $(FLAT_TIMING_RUNS:%=$(CHECKS)/flat/%.txt)
+	python3 -B scripts/check_flat_timing.py $^
+
+# THRESHOLD FLAVOURS AND FLOORPLAN
+check-vt: $(PORT_FINAL).v $(TOP_FINAL).v
+	status=0; \
+	python3 -B scripts/check_vt.py --top lsched_port $(PORT_FINAL).v || status=1; \
+	python3 -B scripts/check_vt.py --top lsched_top $(TOP_FINAL).v || status=1; \
+	exit $$status
+
+check-floorplan: $(PORT_FINAL).def $(TOP_FINAL).def $(PORT)/synth.v $(PORT)/lsched_port.lef
+	status=0; \
+	python3 -B scripts/check_floorplan.py --level lsched_port --def $(PORT_FINAL).def --synth $(PORT)/synth.v \
+	  $(foreach lef,$(KIT_LEFS) $(PORT_MACRO_LEFS),--lef $(lef)) || status=1; \
+	python3 -B scripts/check_floorplan.py --level lsched_top --def $(TOP_FINAL).def \
+	  $(foreach lef,$(KIT_LEFS) $(TOP_MACRO_LEFS),--lef $(lef)) || status=1; \
+	exit $$status
+
+# SCAN SHIFT
+# Cell models come from the kit's Liberty (typical corner, every flavour); the generator adds the clock
+# gates and physical cells, which that leaves out, and the bench that flushes every chain.
+CELL_LIBS := $(foreach flavour,LVT RVT SLVT,\
+  $(foreach group,AO_$(flavour)_TT_nldm_211120.lib.gz INVBUF_$(flavour)_TT_nldm_220122.lib.gz \
+    OA_$(flavour)_TT_nldm_211120.lib.gz SIMPLE_$(flavour)_TT_nldm_211120.lib.gz SEQ_$(flavour)_TT_nldm_220123.lib,\
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+
+$(CHECKS)/cells/asap7_cells.v:
+	@mkdir -p $(@D)
+	yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" > $(@D)/yosys.log 2>&1 \
+	  || { tail -5 $(@D)/yosys.log; exit 1; }
+
+# $(call scan_run,FOLDER,TOP,NETLISTS,GENERATOR_OPTIONS)
+define scan_run
+	@mkdir -p $1
+	python3 -B scripts/scan_bench.py --top $2 $4 --bench $1/scan_tb.sv --extra-cells $1/extra_cells.v --chains $1/chains.json
+	printf '%s\n' $(CHECK_SIM_LIBRARY) $(CHECKS)/cells/asap7_cells.v $(CHECK_SIM_LIBRARY) $1/extra_cells.v \
+	  $(foreach model,$(SRAM_MODELS),$(CHECK_SIM_LIBRARY) $(model)) $3 $1/scan_tb.sv > $1/files.f
+	$(call CHECK_SIM_RUN,$1/files.f,scan_tb) > $1/run.log 2>&1 || { grep -E "SCAN|rror" $1/run.log | head -30; exit 1; }
+	grep "^SCAN chain [0-9]*:" $1/run.log
+	grep -q "^SCAN PASS" $1/run.log
+endef
+
+check-scan: $(CHECKS)/cells/asap7_cells.v $(PORT_FINAL).v $(TOP_FINAL).v scripts/scan_bench.py
+	$(call scan_run,$(CHECKS)/scan/lsched_port,lsched_port,$(PORT_FINAL).v,--netlist $(PORT_FINAL).v)
+	$(call scan_run,$(CHECKS)/scan/lsched_top,lsched_top,$(PORT_FINAL).v $(TOP_FINAL).v,--netlist $(TOP_FINAL).v --block $(PORT_FINAL).v)
+
+# RESET
+# The RTL top from power-up in four states; the kit's own models stand for the cells in the wrappers.
+RESET_X_FILES = $(sort $(PORT_RTL) $(TOP_RTL)) $(SRAM_MODELS) scripts/reset_x_tb.sv
+
+# $(call reset_x_run,FOLDER,FILES)
+define reset_x_run
+	@mkdir -p $1
+	printf '%s\n' $(foreach model,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v),$(CHECK_SIM_LIBRARY) $(model)) $2 > $1/files.f
+	$(call CHECK_SIM_RUN,$1/files.f,reset_x_tb) > $1/run.log 2>&1 || { grep "RESET-X" $1/run.log | head -12; exit 1; }
+	grep "^RESET-X" $1/run.log
+	grep -q "^RESET-X PASS" $1/run.log
+endef
+
+check-reset-x:
+	$(call reset_x_run,$(CHECKS)/reset_x,$(RESET_X_FILES))
+
+# REFUSALS
+# Each check must fail on a bad input made from the good one by a generator in tests/cases.
+checks-refuse: check-clocks-refuses check-flat-timing-refuses check-vt-refuses check-floorplan-refuses \
+	check-scan-refuses check-reset-x-refuses
+
+# The partition's parasitics with every capacitance eight times its extracted value.
+$(CHECKS)/bad/heavy.spef: $(PORT_SPEF) tests/cases/heavy_spef.py
+	@mkdir -p $(@D)
+	python3 -B tests/cases/heavy_spef.py $< $@
+
+$(CHECKS)/bad/flat/%.txt: $(CHECKS)/bad/heavy.spef $(PORT_FINAL).v $(TOP_FINAL).v $(TOP_SPEF) scripts/flat_timing.tcl
+	$(call flat_run,$@,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(CHECKS)/bad/heavy.spef)
+
+check-clocks-refuses: $(CHECKS)/bad/flat/r1_SS.txt $(FLAT_CLOCK_RUNS:%=$(CHECKS)/flat/%.txt) tests/cases/clock_slew_limit.sdc
+	if python3 -B scripts/check_clocks.py --sdc constraints/lsched_top.r1.sdc $< > $(CHECKS)/bad/check_clocks.log; then \
+	  echo "check_clocks passed heavy partition parasitics"; exit 1; \
+	fi
+	grep MISS $(CHECKS)/bad/check_clocks.log
+	if python3 -B scripts/check_clocks.py --sdc tests/cases/clock_slew_limit.sdc $(FLAT_CLOCK_RUNS:%=$(CHECKS)/flat/%.txt) \
+	    > $(CHECKS)/bad/check_clock_slew.log; then \
+	  echo "check_clocks passed a clock-path slew limit of 50 ps"; exit 1; \
+	fi
+	grep MISS $(CHECKS)/bad/check_clock_slew.log
+
+check-flat-timing-refuses: $(CHECKS)/bad/flat/r1_SS.txt
+	if python3 -B scripts/check_flat_timing.py $< > $(CHECKS)/bad/check_flat_timing.log; then \
+	  echo "check_flat_timing passed heavy partition parasitics"; exit 1; \
+	fi
+	grep MISS $(CHECKS)/bad/check_flat_timing.log
+
+check-vt-refuses: $(PORT_FINAL).v tests/cases/slvt_netlist.py
+	@mkdir -p $(CHECKS)/bad
+	python3 -B tests/cases/slvt_netlist.py $< $(CHECKS)/bad/slvt.v
+	if python3 -B scripts/check_vt.py --top lsched_port $(CHECKS)/bad/slvt.v > $(CHECKS)/bad/check_vt.log; then \
+	  echo "check_vt passed a netlist of 40% SLVT"; exit 1; \
+	fi
+	grep MISS $(CHECKS)/bad/check_vt.log
+
+check-floorplan-refuses: $(PORT_FINAL).def $(TOP_FINAL).def tests/cases/floorplan_bad.py
+	@mkdir -p $(CHECKS)/bad
+	python3 -B tests/cases/floorplan_bad.py --level lsched_port $(PORT_FINAL).def $(CHECKS)/bad/port.def
+	python3 -B tests/cases/floorplan_bad.py --level lsched_top $(TOP_FINAL).def $(CHECKS)/bad/top.def
+	if python3 -B scripts/check_floorplan.py --level lsched_port --def $(CHECKS)/bad/port.def --synth $(PORT)/synth.v \
+	    $(foreach lef,$(KIT_LEFS) $(PORT_MACRO_LEFS),--lef $(lef)) > $(CHECKS)/bad/check_floorplan_port.log; then \
+	  echo "check_floorplan passed a stretched partition"; exit 1; \
+	fi
+	if python3 -B scripts/check_floorplan.py --level lsched_top --def $(CHECKS)/bad/top.def \
+	    $(foreach lef,$(KIT_LEFS) $(TOP_MACRO_LEFS),--lef $(lef)) > $(CHECKS)/bad/check_floorplan_top.log; then \
+	  echo "check_floorplan passed a top with a wide channel"; exit 1; \
+	fi
+	grep MISS $(CHECKS)/bad/check_floorplan_port.log $(CHECKS)/bad/check_floorplan_top.log
+
+check-scan-refuses: $(CHECKS)/cells/asap7_cells.v $(PORT_FINAL).v tests/cases/scan_bad.py
+	@mkdir -p $(CHECKS)/bad
+	python3 -B tests/cases/scan_bad.py $(PORT_FINAL).v $(CHECKS)/bad/scan_bad.v
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan-bad-netlist > $(CHECKS)/bad/check_scan.log 2>&1; then \
+	  echo "the scan check passed a flop with its scan enable tied off"; exit 1; \
+	fi
+	grep -E "^SCAN chain [0-9]+: (the pattern|netlist)" $(CHECKS)/bad/check_scan.log
+
+.PHONY: check-scan-bad-netlist
+check-scan-bad-netlist:
+	$(call scan_run,$(CHECKS)/bad/scan,lsched_port,$(CHECKS)/bad/scan_bad.v,--netlist $(CHECKS)/bad/scan_bad.v)
+
+check-reset-x-refuses: tests/cases/reset_x_bad.py
+	python3 -B tests/cases/reset_x_bad.py $(CHECKS)/bad/reset_x_rtl
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-reset-x CHECKS=$(CHECKS)/bad/reset_x \
+	    RESET_X_FILES="$(patsubst rtl/%,$(CHECKS)/bad/reset_x_rtl/rtl/%,$(sort $(PORT_RTL) $(TOP_RTL))) $(SRAM_MODELS) scripts/reset_x_tb.sv" \
+	    > $(CHECKS)/bad/check_reset_x.log 2>&1; then \
+	  echo "the four-state run passed a stream register without reset"; exit 1; \
+	fi
+	grep -m 3 "RESET-X unknown" $(CHECKS)/bad/check_reset_x.log
+
+# SIGN-OFF
+# Each level in turn, the partition first and one whole sign-off at a time, then every own check.
+# Only SIGNOFF PASS at both levels and no failed check passes. SIGNOFF_ARGS (such as --only lock)
+# serves a quick trial of the target, which then cannot pass.
+SIGNOFF_ARGS ?=
+signoff: $(PORT_FINAL).def $(PORT_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).gds
+	@mkdir -p $(CHECKS)
+	status=0; \
+	for level in lsched_port lsched_top; do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) > $(CHECKS)/signoff_$$level.log 2>&1 || status=1; \
+	  verdict=$$(tail -1 $(CHECKS)/signoff_$$level.log); \
+	  echo "$$level: $$verdict"; \
+	  [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
+	done; \
+	for check in check-clocks check-flat-timing check-vt check-floorplan check-scan check-reset-x; do \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then \
+	    echo "$$check: pass"; \
+	  else \
+	    echo "$$check: FAIL (see $(CHECKS)/$$check.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
