@@ -381,6 +381,25 @@ module lsched_tb;
     while (enables_open > 0) #100.0;
   endtask
 
+  // clk_core is the selected source itself, so m_axis_aclk is high in the middle of its high phases and low in the middle
+  // of its low phases
+  task automatic check_clock_phase(bit clock_b);
+    int wrong;
+    wrong = 0;
+    repeat (8) begin
+      if (clock_b) @(posedge clk_b);
+      else @(posedge clk_a);
+      #(core_period_ns / 4.0);
+      if (m_axis_aclk !== 1'b1) wrong++;
+      if (clock_b) @(negedge clk_b);
+      else @(negedge clk_a);
+      #(core_period_ns / 4.0);
+      if (m_axis_aclk !== 1'b0) wrong++;
+    end
+    if (wrong > 0)
+      report_error($sformatf("m_axis_aclk is not in phase with %s in %0d of 16 half periods", clock_b ? "clk_b" : "clk_a", wrong));
+  endtask
+
   // Power-on: every reset together at its minimum length, with every clock running
   task automatic power_on(bit clock_b = 0, bit [7:0] cameras = '1, bit keep_clk_b = 0);
     clk_b_run = 1;
@@ -404,6 +423,7 @@ module lsched_tb;
     clk_b_run = clock_b || keep_clk_b;
     rx_run = cameras;
     wait_core_ready();
+    check_clock_phase(clock_b);
     host::read_hist_bins();
   endtask
 
@@ -499,23 +519,63 @@ module lsched_tb;
     return start + (plan.lead + (lines > 0 ? (lines - 1) * period + GOOD : 0) + plan.tail + 3) * RX_PERIOD;
   endfunction
 
+  // Camera 5's lines end 0.83 ns before camera 6's and its deadline offset is 6 cycles shorter, so its rows 0 and 1 must
+  // come out first. A stamp taken at the second last word, 14 cycles early, turns the order round.
+  task automatic check_close_deadlines();
+    line_record first;
+    line_record second;
+    int place [2];
+    if (history[5].size() < 3 || history[6].size() < 3) begin
+      report_error("cameras 5 and 6 did not complete three lines each");
+      return;
+    end
+    for (int line = 1; line < 3; line++) begin
+      first = history[5][line];
+      second = history[6][line];
+      if (second.done_time - first.done_time < 0.5 || second.done_time - first.done_time > 1.2) begin
+        report_error($sformatf("line %0d of cameras 5 and 6 ended %0.3f ns apart, so their order tells nothing", line,
+                               second.done_time - first.done_time));
+        continue;
+      end
+      foreach (place[i]) place[i] = -1;
+      foreach (corners[5][i]) if (corners[5][i].frame == 0 && corners[5][i].row == line - 1) place[0] = corners[5][i].position;
+      foreach (corners[6][i]) if (corners[6][i].frame == 0 && corners[6][i].row == line - 1) place[1] = corners[6][i].position;
+      if (place[0] < 0 || place[1] < 0) report_error($sformatf("row %0d of camera 5 or 6 was not seen", line - 1));
+      else if (place[1] < place[0])
+        report_error($sformatf("row %0d of camera 6 came out ahead of camera 5's, whose deadline is earlier", line - 1));
+    end
+  endtask
+
   // Eight frame-aligned cameras at the real line period
   task automatic test_workload();
     realtime start;
+    bit [31:0] data;
     power_on();
     random_setups();
     for (int k = 0; k < CAMERAS; k++) setups[k].deadline_offset = DEADLINE_DEFAULT + 256 * (7 - k);
+    setups[5].deadline_offset = setups[6].deadline_offset - 6;
+    setups[6].filter_bypass = setups[5].filter_bypass;
+    setups[6].defect_en = setups[5].defect_en;
     apply_all_setups();
     u_sink.check_order = 1;
     u_sink.check_late = 1;
     u_sink.measure = 1;
-    start = $realtime + 200.0;
+
+    // frame valid rises in one rx_clk cycle for all cameras, camera k 0.83 ns after camera k - 1
+    repeat (30) @(negedge rx_clk[0]);
+    start = $realtime + RX_PERIOD - 0.2;
     for (int k = 0; k < CAMERAS; k++) void'(add_frame(k, start, 3, LINE_PERIOD));
     time_limit = start + 60000.0;
+
+    while (u_sink.beat_index < 100) @(negedge m_axis_aclk);
+    reg_read(REG_STATUS, data);
+    if (!data[1]) report_error("STATUS.BUSY is clear while a row is being sent");
+
     wait_cameras_idle();
     wait_stream_quiet(1000.0);
     check_counters();
     for (int k = 0; k < CAMERAS; k++) expect_rows(k, 2, "a frame of three lines");
+    check_close_deadlines();
     if (u_sink.intervals_measured < 10) report_error($sformatf("only %0d line intervals measured", u_sink.intervals_measured));
     $display("FIGURE line_cycles %0d", u_sink.line_cycles_max);
     $display("FIGURE line_gap %0d", u_sink.line_gap_max);
@@ -875,6 +935,9 @@ module lsched_tb;
     end
     reg_read(REG_IRQ_STATUS, data);
     if (data[7:5] != 3'h7) report_error($sformatf("IRQ_STATUS.FRAME is 0x%02h after ports 4 to 7 finished frames", data[7:0]));
+
+    // the second frame is counted in the other bank, which the first swap cleared
+    checks::check_histogram(5);
   endtask
 
   task automatic test_registers();
@@ -1043,6 +1106,48 @@ module lsched_tb;
     check_counters();
     foreach (used[i]) if (checkers[used[i]].rows_checked != 1)
       report_error($sformatf("camera %0d gave %0d rows after the last core reset", used[i], checkers[used[i]].rows_checked));
+
+    // the first frame after a core reset is counted in the bank that the reset left counting
+    checks::check_histogram(0);
+  endtask
+
+  // PLL B stopped in a write to camera 3's DEADLINE, swept over the hclk cycles in which the core takes it, with an AHB reset
+  // and then a read of camera 1's DEADLINE while it is stopped. A write that the core has begun completes at its own
+  // address when the clock runs again, and the read waits for it and returns its own register.
+  task automatic hreset_in_stopped_core();
+    bit [31:0] data;
+    int response;
+    int taken;
+    taken = 0;
+    for (int c = 0; c < 6; c++) begin
+      reg_write(camera_address(3, CAM_DEADLINE), 32'h00001111);
+      fork
+        ahb_transfer(1, camera_address(3, CAM_DEADLINE), 32'h00002222, 3'd2, 0, data, response);
+        begin
+          do @(posedge hclk); while (!(hsel && htrans[1]));
+          #(5.0 + 2.5 * c);
+          clk_b_run = 0;
+          #5.0;
+          hreset_then_release();
+          repeat (3) @(posedge hclk);
+          fork
+            begin
+              #60.0;
+              clk_b_run = 1;
+            end
+          join_none
+          reg_read(camera_address(1, CAM_DEADLINE), data);
+          if (data != deadline[1])
+            report_error($sformatf("core stopped at point %0d of a write: camera 1 DEADLINE reads 0x%08h", c, data));
+        end
+      join
+      reg_read(camera_address(3, CAM_DEADLINE), data);
+      if (data == 32'h00002222) taken++;
+      else if (data != 32'h00001111)
+        report_error($sformatf("core stopped at point %0d of a write: camera 3 DEADLINE reads 0x%08h", c, data));
+    end
+    reg_write(camera_address(3, CAM_DEADLINE), 32'(setups[3].deadline_offset));
+    $display("clk_core stopped at 6 points of a write with hresetn: %0d writes taken", taken);
   endtask
 
   // Core reset in r2 and during a switch; the clock mux keeps clk_core running
@@ -1055,6 +1160,7 @@ module lsched_tb;
     power_on(1, 8'h80);
     random_setups();
     apply_all_setups(8'h80);
+    hreset_in_stopped_core();
     for (int k = 0; k < CAMERAS; k++) deadline_before[k] = setups[k].deadline_offset;
     start = $realtime + 200.0;
     time_limit = start + 50000.0;

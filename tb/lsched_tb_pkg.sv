@@ -432,10 +432,11 @@ package lsched_tb_pkg;
   realtime stream_last_row;
   bit stream_in_row;
 
-  // First and last beat of each checked row, for checks by value
+  // First and last beat of each checked row, for checks by value and by order
   class corner_entry;
     int frame;
     int row;
+    int position;              // rows seen before it in the stream
     bit [95:0] first;
     bit [95:0] last;
   endclass
@@ -679,6 +680,13 @@ package lsched_tb_pkg;
                                      checkers[k].model.lost_min, checkers[k].model.lost_max));
           end
         end
+      end
+      // no pass is in progress at a quiet time; a flush that has just been granted ends well within 2 us
+      host::read(REG_STATUS, data);
+      if (data[1]) begin
+        #2000.0;
+        host::read(REG_STATUS, data);
+        if (data[1] && !stream_in_row) report_error("STATUS.BUSY is set while no pass is in progress");
       end
       host::read(REG_ROWS, data);
       if (int'(data) != stream_rows_since_reset)

@@ -163,6 +163,7 @@ module lsched_tb_sink (
       corner = new();
       corner.frame = checkers[row_camera].last_plan.centre.frame;
       corner.row = checkers[row_camera].last_plan.row;
+      corner.position = rows_seen - 1;
       corner.first = beats[0];
       corner.last = beats[BEATS - 1];
       corners[row_camera].push_back(corner);
