@@ -12,6 +12,9 @@ SYNTH_SETTINGS = SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRIC
 SYNTH = env $(SYNTH_SETTINGS) gatesyn tools/synth.tcl
 
 # laypnr runs an OpenROAD script and exits; the log is checked for constraints that matched nothing.
+# Steps that only laypnr has are procs in pnr_hooks.tcl, which every layout script sources.
+PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_HOOKS
 PNR = laypnr -exit
 PNR_LOG_CHECK = tools/check_log.sh
 
