@@ -12,10 +12,14 @@ if {$corner eq "SS"} {
 
 # TIMING VIEW
 # One session a corner, since a view written with several corners loaded takes the slow corner's
-# clock-to-output. The SDC is read without its driving cells, which would count into every arc.
+# clock-to-output. The SDC is read without its driving cells, which would count into every arc,
+# and with the routed tree and its extracted wires.
 set ::timing_view 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set name [dict get {SS slow FF fast TT typical} $corner]
+report_clock_latency
 write_timing_model -library_name ${level}_$name -cell_name $level $out/${level}_$name.lib

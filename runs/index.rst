@@ -53,9 +53,84 @@ the stage that measures them has run.
      -
      - 208,583 die
      - 46,505 placed
+   * - 004
+     - 402be2d + flow
+     - lsched_port
+     - placement, HIST_BINS 71
+     - +99.0 / n/a
+     - 0 / n/a
+     -
+     -
+     -
+     - 9,922 die
+     - 25,293 placed
+   * - 004
+     - 402be2d + flow
+     - lsched_port
+     - routed and filled, flow's extraction
+     - +136.6 (worst scene)
+     - 0
+     - +10.3
+     - 0
+     - 0 (router)
+     - 5,934 cells
+     - 27,292 cells
+   * - 004
+     - 402be2d + flow
+     - lsched_port
+     - sign-off, all checks
+     - +141.9 / +339.0
+     - 0 / 0
+     - +4.0 (shift, FF)
+     - 0
+     - 1 (deck, 36 of 108 windows)
+     - 4,479 cells, 9,922 die
+     - 27,292 placed
+   * - 005
+     - 402be2d + flow
+     - lsched_top
+     - placement, four settings
+     - see record
+     -
+     -
+     -
+     -
+     -
+     - 30,895 to 46,946
+   * - 006
+     - 402be2d + flow
+     - lsched_top
+     - detailed route stopped, channel on M5 to M7
+     - n/a
+     -
+     -
+     - 20 edges
+     - 106,956 after pass 6
+     -
+     -
+   * - 006
+     - 402be2d + flow
+     - lsched_top
+     - routed and filled, channel on M4 to M7, flow's extraction
+     - +10.2 (worst scene)
+     - 0
+     - +10.2
+     - 8 edges over adjusted capacity, none over tracks
+     - 0 (router)
+     - 108,996 design
+     - 33,646 cells
+
+Rows marked "402be2d + flow" ran on that commit with the clock tree, routing and
+final stages added to the flow. Cells count neither taps nor fillers.
 
 Records:
 
 - ``001-port-size.rst``: the histogram size that brings the port nearest its
   planned 24,000 cells.
 - ``003-top-buffers.rst``: the buffers that placement adds along the channel.
+- ``004-port-routed.rst``: the partition to a routed database and its first
+  whole sign-off.
+- ``005-top-buffers.rst``: where the top's repair buffers came from, and the
+  clock mux region.
+- ``006-top-routed.rst``: the top's clock trees, the channel layers and the
+  route.

@@ -90,3 +90,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register of the partition is wider than 28 bits, so the top four bits of the configuration write data are read by nothing"

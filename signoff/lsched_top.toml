@@ -26,7 +26,7 @@ model = ["macros/fakeram_256x128.sv"]
 [[macro]]
 name = "lsched_port"
 lef = "$port_views/lsched_port.lef"
-gds = "$port_views/lsched_port.gds"
+gds = "$port_views/6_final.gds"
 lib = { slow = "$port_views/lsched_port_slow.lib", fast = "$port_views/lsched_port_fast.lib", typical = "$port_views/lsched_port_typical.lib" }
 
 [[mode]]
@@ -131,3 +131,9 @@ name = ["m_axis_aclk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "every register is a 32-bit word, so the byte address bits are read by nothing, and a transfer is told by htrans[1] alone"

@@ -15,6 +15,10 @@ global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 # Chain 0 holds the receiver's flops and chain 1 the core side's, each on the clock of its domain.
 stitch_scan_chains {{rx_clk {{scan_in[0] scan_out[0]}}} {clk_core {{scan_in[1] scan_out[1]}}}} {rx_rst_n}
 
+# PORT BUFFERS
+# Every switching input gets a buffer of its own, so that no port drives logic straight.
+buffer_ports -inputs
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

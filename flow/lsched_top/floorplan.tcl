@@ -131,6 +131,28 @@ foreach history $histories {
 # SCAN FLOPS
 swap_scan_flops
 
+# CLOCK MUX
+# The mux and its select synchronizers stand in the left arm at the corner of the L, near the middle
+# of the clk_core sinks, below the last history column. A region keeps them together there; it is
+# made after the flop swap, which makes the flops anew.
+set mux_width 20.0
+set mux_height 12.0
+set mux_x [snap [expr {$notch_x - $mux_width - 6.0}] $site_width]
+set mux_y [expr {$margin + [snap_up [expr {$arm_height + 2.0 - $margin}] $row_height]}]
+set mux_region [odb::dbRegion_create $block clock_mux]
+$mux_region setRegionType INCLUSIVE
+odb::dbBox_create $mux_region [dbu $mux_x] [dbu $mux_y] [dbu [expr {$mux_x + $mux_width}]] [dbu [expr {$mux_y + $mux_height}]]
+set mux_group [odb::dbGroup_create $mux_region clock_mux]
+set mux_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_clock_mux.* [$inst getName]]} {
+    $mux_group addInst $inst
+    incr mux_cells
+  }
+}
+puts [format "clock mux: %d cells in (%.3f, %.3f) to (%.3f, %.3f)" $mux_cells $mux_x $mux_y \
+  [expr {$mux_x + $mux_width}] [expr {$mux_y + $mux_height}]]
+
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 2 -halo_width_y 2

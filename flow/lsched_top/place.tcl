@@ -1,11 +1,19 @@
 source flow/setup.tcl
 source flow/scan.tcl
 source flow/checks.tcl
+source flow/lsched_top/channel.tcl
+source $::env(PNR_HOOKS)
 read_libs
 read_db $::env(DB_IN)
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $flow_dont_use
+
+# REPAIR SETTINGS
+# Repair against coupling noise is off: no limit asks for it, and at this top it added about 15,000
+# buffers. The channel nets keep to upper layers from the first estimate on.
+skip_noise_repair
+route_nets_on_layers [channel_nets] $channel_layers
 
 # GLOBAL PLACEMENT
 set density 0.60
@@ -22,6 +30,10 @@ stitch_scan_chains [list \
   [list $core_root {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]}}] \
   [list $ahb_root {{scan_in[18] scan_out[18]}}] \
   [list $select_roots {{scan_in[19] scan_out[19]}}]] {clk_sel core_rst_n hresetn}
+
+# PORT BUFFERS
+# Every switching input gets a buffer of its own, so that no port drives logic straight.
+buffer_ports -inputs
 
 # REPAIR
 estimate_parasitics -placement

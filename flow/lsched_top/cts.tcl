@@ -1,0 +1,98 @@
+source flow/setup.tcl
+source flow/scenes.tcl
+source flow/clock.tcl
+source flow/checks.tcl
+source flow/lsched_top/channel.tcl
+source $::env(PNR_HOOKS)
+set corners {SS FF}
+set ::clock_tree_built 0
+read_corner_libs $corners
+read_db $::env(DB_IN)
+define_mode_scenes r1 $corners
+read_mode_constraints lsched_top r1
+source $platform/setRC.tcl
+set_dont_use $flow_dont_use
+skip_noise_repair
+route_nets_on_layers [channel_nets] $channel_layers
+
+# CLOCK WIRES
+# Trunks route on M5 to M7, and every clock net is estimated as an M5 wire.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCKS
+set sram_pins [detach_clock_pins [macros_of_masters {fakeram7_256x256 fakeram7_64x256}] clk]
+
+# TREES
+# The tree is built in r1 alone. There clk_core is generated from clk_a through the mux, and the tree
+# builder would grow one tree from the clk_a port across the mux. A clock of the same name on the mux
+# output makes that pin the root, so clk_a's tree ends at the mux; the SDC is read again after the
+# tree. The sinks of clk_core are the top's registers and the partitions' clk_core pins, whose own
+# insertion comes from their timing views, so the near branches are delayed to match the far
+# partitions.
+create_clock -name clk_core -period 943.0 [get_pins u_clock_mux.u_scan_mux.u_mux/Y]
+set clock_buffer BUFx12f_ASAP7_75t_L
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+  -max_slew 50 -max_skew 40 -apply_ndr none
+attach_clock_pins_buffered $sram_pins $clock_buffer
+
+# SCAN CLOCK
+# In shift, scan_clk runs from its pin on the left edge to the clock mux at the corner, the hclk mux
+# and the eight receiver muxes along the bottom edge. Its own net gets a tree in the shift mode; the
+# trees behind the muxes stay.
+set modes {r1 shift}
+define_mode_scenes $modes $corners
+read_sdc -mode shift constraints/lsched_top.shift.sdc
+set_mode shift
+clock_tree_synthesis -clk_nets scan_clk -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+  -max_slew 50 -apply_ndr none
+
+# TIMING BEHIND THE TREES
+# Port delays count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_mode_constraints lsched_top $modes
+estimate_parasitics -placement
+
+# AHB CLOCK
+# In shift, the AHB registers take scan_clk through the hclk mux near the left edge, far sooner than
+# the clk_core registers behind the clock mux, and the AHB crossing into clk_core would need more
+# hold delay than its bound of one core period leaves. A chain of buffers behind the hclk mux delays
+# the AHB tree to the clk_core registers' mean arrival. In r1 and r2 hclk is asynchronous to the other
+# clocks, and the AHB port budgets follow the tree.
+set_mode r1
+set core_pins [register_clock_pins clk_core]
+set ahb_pins [register_clock_pins hclk]
+set lag [expr {[mean_arrival $core_pins shift_SS] - [mean_arrival $ahb_pins shift_SS]}]
+set delay_buffer BUFx4f_ASAP7_75t_R
+set stage_delay 18.0
+set stages [expr {max(0, int(round($lag / $stage_delay)))}]
+puts [format "clock: the AHB registers lead the clk_core registers by %.1f ps in shift" $lag]
+if {$stages} {
+  delay_clock_output u_hclk_mux.u_mux Y $delay_buffer $stages
+  estimate_parasitics -placement
+  set lag [expr {[mean_arrival $core_pins shift_SS] - [mean_arrival $ahb_pins shift_SS]}]
+  puts [format "clock: after %d stages the AHB registers lead by %.1f ps in shift" $stages $lag]
+}
+report_clock_latency
+report_clock_skew
+
+# REPAIR
+detailed_placement
+set hold_margin 10
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+detailed_placement
+global_connect
+check_placement -verbose
+check_supplies
+
+# RESULTS
+estimate_parasitics -placement
+check_setup -verbose
+report_clock_latency
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_db $::env(DB_OUT)
