@@ -597,6 +597,32 @@ take 8 x 2,793 + 1,556 = 23,900 um2 of the arm's 49,400 um2, and the top's own l
 19,000 cells) about 2,500 um2, so the arm is about 53% full. The window and demosaic logic sits in
 the two logic columns between the history SRAMs.
 
+Measured outlines and RTL freeze
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The RTL was frozen at commit 8f56e97. After it an RTL change needs a reason from a report, a
+review or a failing test. Synthesis at 70 and 72 histogram bins (run 001) gives the port about
+3,650 um2 of cells without the SRAM, so the formula above gives a larger partition than the planning
+estimate, and the top grows with it. The routed outlines (runs 004 and 006) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die width (um)
+     - die height (um)
+     - bounding-box area (um2)
+   * - ``lsched_port``
+     - 57.51
+     - 172.53
+     - 9,922
+   * - ``lsched_top``
+     - 538.43
+     - 403.38
+     - 217,194
+
+The top's bounding box includes the empty notch.
+
 Clock tree
 ----------
 
