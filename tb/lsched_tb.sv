@@ -519,30 +519,34 @@ module lsched_tb;
     return start + (plan.lead + (lines > 0 ? (lines - 1) * period + GOOD : 0) + plan.tail + 3) * RX_PERIOD;
   endfunction
 
-  // Camera 5's lines end 0.83 ns before camera 6's and its deadline offset is 6 cycles shorter, so its rows 0 and 1 must
-  // come out first. A stamp taken at the second last word, 14 cycles early, turns the order round.
-  task automatic check_close_deadlines();
+  // Camera k's lines end 0.83 ns before camera k + 1's. Camera 5's deadline offset is 6 cycles shorter than camera 6's,
+  // and camera 0's 6 cycles longer than camera 1's, so rows 0 and 1 of cameras 5 and 1 must come out first. A stamp
+  // taken at the second last word, 14 cycles early, turns either order round.
+  task automatic check_close_deadlines(int early, int late, int first_out);
     line_record first;
     line_record second;
     int place [2];
-    if (history[5].size() < 3 || history[6].size() < 3) begin
-      report_error("cameras 5 and 6 did not complete three lines each");
+    if (history[early].size() < 3 || history[late].size() < 3) begin
+      report_error($sformatf("cameras %0d and %0d did not complete three lines each", early, late));
       return;
     end
     for (int line = 1; line < 3; line++) begin
-      first = history[5][line];
-      second = history[6][line];
+      first = history[early][line];
+      second = history[late][line];
       if (second.done_time - first.done_time < 0.5 || second.done_time - first.done_time > 1.2) begin
-        report_error($sformatf("line %0d of cameras 5 and 6 ended %0.3f ns apart, so their order tells nothing", line,
-                               second.done_time - first.done_time));
+        report_error($sformatf("line %0d of cameras %0d and %0d ended %0.3f ns apart, so their order tells nothing", line,
+                               early, late, second.done_time - first.done_time));
         continue;
       end
       foreach (place[i]) place[i] = -1;
-      foreach (corners[5][i]) if (corners[5][i].frame == 0 && corners[5][i].row == line - 1) place[0] = corners[5][i].position;
-      foreach (corners[6][i]) if (corners[6][i].frame == 0 && corners[6][i].row == line - 1) place[1] = corners[6][i].position;
-      if (place[0] < 0 || place[1] < 0) report_error($sformatf("row %0d of camera 5 or 6 was not seen", line - 1));
-      else if (place[1] < place[0])
-        report_error($sformatf("row %0d of camera 6 came out ahead of camera 5's, whose deadline is earlier", line - 1));
+      foreach (corners[early][i])
+        if (corners[early][i].frame == 0 && corners[early][i].row == line - 1) place[0] = corners[early][i].position;
+      foreach (corners[late][i])
+        if (corners[late][i].frame == 0 && corners[late][i].row == line - 1) place[1] = corners[late][i].position;
+      if (place[0] < 0 || place[1] < 0) report_error($sformatf("row %0d of camera %0d or %0d was not seen", line - 1, early, late));
+      else if ((first_out == early) != (place[0] < place[1]))
+        report_error($sformatf("row %0d of camera %0d came out behind the other's, whose deadline is later", line - 1,
+                               first_out));
     end
   endtask
 
@@ -556,15 +560,19 @@ module lsched_tb;
     setups[5].deadline_offset = setups[6].deadline_offset - 6;
     setups[6].filter_bypass = setups[5].filter_bypass;
     setups[6].defect_en = setups[5].defect_en;
+    setups[0].deadline_offset = setups[1].deadline_offset + 6;
+    setups[0].filter_bypass = setups[1].filter_bypass;
+    setups[0].defect_en = setups[1].defect_en;
     apply_all_setups();
     u_sink.check_order = 1;
     u_sink.check_late = 1;
     u_sink.measure = 1;
 
-    // frame valid rises in one rx_clk cycle for all cameras, camera k 0.83 ns after camera k - 1
+    // frame valid rises in one rx_clk cycle for cameras 2 to 7, camera k 0.83 ns after camera k - 1, and one cycle later
+    // for cameras 0 and 1, so that their lines too wait for a pass of another camera and are ordered by deadline
     repeat (30) @(negedge rx_clk[0]);
     start = $realtime + RX_PERIOD - 0.2;
-    for (int k = 0; k < CAMERAS; k++) void'(add_frame(k, start, 3, LINE_PERIOD));
+    for (int k = 0; k < CAMERAS; k++) void'(add_frame(k, start + (k < 2 ? RX_PERIOD : 0.0), 3, LINE_PERIOD));
     time_limit = start + 60000.0;
 
     while (u_sink.beat_index < 100) @(negedge m_axis_aclk);
@@ -575,7 +583,8 @@ module lsched_tb;
     wait_stream_quiet(1000.0);
     check_counters();
     for (int k = 0; k < CAMERAS; k++) expect_rows(k, 2, "a frame of three lines");
-    check_close_deadlines();
+    check_close_deadlines(5, 6, 5);
+    check_close_deadlines(0, 1, 1);
     if (u_sink.intervals_measured < 10) report_error($sformatf("only %0d line intervals measured", u_sink.intervals_measured));
     $display("FIGURE line_cycles %0d", u_sink.line_cycles_max);
     $display("FIGURE line_gap %0d", u_sink.line_gap_max);
@@ -683,6 +692,9 @@ module lsched_tb;
     random_setups();
     setups[2].stop = 3000;
     setups[3].stop = 0;
+    setups[0].stop = 600;
+    setups[0].defect_en = 1;
+    setups[0].threshold = 200;
     setups[5].deadline_offset = 'h400;
     apply_all_setups();
     start = $realtime + 200.0;
@@ -737,6 +749,20 @@ module lsched_tb;
     plans[6].push_back(plan);
     void'(add_frame(6, start + 4800.0 + (5 * period + 200) * RX_PERIOD, 2, period));
 
+    // camera 0: every receiver setting written between lines 2 and 3 of the first frame, which keeps its own
+    fork
+      begin
+        while ($realtime < start + 17000.0) #100.0;
+        reg_write(port_address(0, PORT_DEFECT), 32'h600);
+        reg_write(port_address(0, PORT_BLACK_0), 32'h00300050);
+        reg_write(port_address(0, PORT_BLACK_1), 32'h00200010);
+        reg_write(port_address(0, PORT_CTRL), {29'b0, 1'b1, !setups[0].filter_bypass, 1'b1});
+        if (history[0].size() != 3 || cam_lv[0] !== 1'b0)
+          report_error($sformatf("camera 0's settings were written with %0d lines done, not between lines 2 and 3",
+                                 history[0].size()));
+      end
+    join_none
+
     // camera 7: receiver and shadow settings written during a frame apply from the next one
     at = add_frame(7, start + 5600.0, 2, period);
     void'(add_frame(7, at + 1000.0, 3, period));
@@ -750,7 +776,7 @@ module lsched_tb;
     wait_cameras_idle();
     wait_stream_quiet(1000.0);
     check_counters();
-    expect_rows(0, 2, "short and long lines");
+    expect_rows(0, 3, "short and long lines, flushes");
     expect_rows(1, 3, "stray lines");
     expect_rows(2, 4, "flushes");
     expect_rows(3, 2, "empty frames");
@@ -1061,15 +1087,18 @@ module lsched_tb;
 
   task automatic test_reset_core();
     realtime start;
+    realtime fall;
     int used [1] = '{0};
     int period;
+    int lines_before;
+    int last;
     period = 600;
     power_on(0, 8'h01);
     random_setups();
     apply_all_setups(8'h01);
     for (int k = 0; k < CAMERAS; k++) deadline_before[k] = setups[k].deadline_offset;
     start = $realtime + 200.0;
-    time_limit = start + 70000.0;
+    time_limit = start + 80000.0;
     foreach (used[i]) void'(add_frame(used[i], start + 1250.0 * i, 2, period));
 
     // in mid-traffic, with accesses before, during and right after
@@ -1097,19 +1126,109 @@ module lsched_tb;
       end
     end
 
-    // traffic again after all of these
+    // Traffic again after all of these. Row 0 is stalled late in the row, so that line 2 completes in the ring while line 1
+    // is being sent, and line 2 and the flush of the frame queue behind line 1.
+    setups[0].stop = 400;
     apply_all_setups(8'h01);
-    start = $realtime + 200.0;
-    foreach (used[i]) void'(add_frame(used[i], start + 1250.0 * i, 2, period));
+    lines_before = lines_logged(0);
+    fall = add_frame(0, $realtime + 200.0, 3, period);
+    while (lines_logged(0) < lines_before + 2) #100.0;
+    while (!(u_sink.row_camera == 0 && u_sink.beat_index >= 800)) @(negedge m_axis_aclk);
+    u_sink.ready_mode = u_sink.READY_LOW;
+    while ($realtime < fall + 400 * core_period_ns + 500.0) #100.0;
+    if (lines_logged(0) != lines_before + 3 || u_sink.beat_index < 800)
+      report_error("camera 0's line 2 did not complete while row 0 was stalled");
+    u_sink.ready_mode = u_sink.READY_HIGH;
     wait_cameras_idle();
     wait_stream_quiet(1000.0);
     check_counters();
-    foreach (used[i]) if (checkers[used[i]].rows_checked != 1)
-      report_error($sformatf("camera %0d gave %0d rows after the last core reset", used[i], checkers[used[i]].rows_checked));
+    if (checkers[0].rows_checked != 3)
+      report_error($sformatf("camera 0 gave %0d rows after the last core reset", checkers[0].rows_checked));
 
     // the first frame after a core reset is counted in the bank that the reset left counting
     checks::check_histogram(0);
+
+    // one line, which only its own flush can output
+    fall = add_frame(0, $realtime + 200.0, 1, period);
+    while ($realtime < fall + 400 * core_period_ns + 800.0) #100.0;
+    wait_stream_quiet(1000.0);
+    check_counters();
+    if (checkers[0].rows_checked != 4) report_error("camera 0 sent no row for a frame of one line");
+    last = history[0].size() - 1;
+    while (last > 0 && history[0][last].is_flush()) last--;
+    reg_expect(port_address(0, PORT_STATUS), {15'b0, 1'b0, 1'b0, 11'(history[0][last].line), 4'(history[0][last].frame)},
+               32'h17FFF, "port 0 STATUS");
+    hist_reads_at_swaps(0, 37.5, 12, 46.5, 3);
   endtask
+
+  // Bin reads at bank swaps. Every frame has one short line of spots, which is dropped but counted, so both banks hold
+  // the same counts as the first frame and a read must return them whether it is served before or after the swap. Each
+  // read starts 0.5 ns later after frame valid falls than the one before, so that the reads are taken, and checked, in
+  // every cycle around the one in which the swap reaches clk_core. In the first frames a DEFECT write that would leave
+  // the spots uncorrected is taken by the receiver one cycle after frame valid rises, so it must apply from the next
+  // frame only, and it is undone before that frame.
+  task automatic hist_reads_at_swaps(int k, realtime first_offset, int trials, realtime write_offset, int writes);
+    frame_plan plan;
+    bit [31:0] data;
+    int flat_bin;
+    int spot_bin;
+    int flat_count;
+    int spot_count;
+    realtime rx_edge;
+    setups[k].filter_bypass = 1;
+    setups[k].defect_en = 1;
+    setups[k].threshold = 200;
+    setups[k].black = '{0, 0, 0, 0};
+    setups[k].stop = 0;
+    apply_setup(k);
+    #200.0;
+    flat_bin = histogram_bin(512, hist_bins);
+    spot_bin = histogram_bin(1024, hist_bins);
+    for (int i = -1; i < trials; i++) begin
+      // frame valid rises 11 rx_clk cycles after this edge
+      @(negedge rx_clk[k]);
+      rx_edge = $realtime;
+      plan = make_plan(rx_edge + 10 * RX_PERIOD - 1.0, 1, 100);
+      plan.lengths[0] = 20;
+      plan.pattern = PATTERN_SPOTS;
+      plans[k].push_back(plan);
+      if (i >= 0 && i < writes) begin
+        #(write_offset + 1.0 * i);
+        host::write(port_address(k, PORT_DEFECT), 32'h600);
+      end
+      @(negedge cam_fv[k]);
+      if (i < 0) begin
+        #300.0;
+        host::read(port_address(k, PORT_HIST + flat_bin), data);
+        flat_count = int'(data);
+        host::read(port_address(k, PORT_HIST + spot_bin), data);
+        spot_count = int'(data);
+        if (flat_count + spot_count != 80)
+          report_error($sformatf("port %0d counted %0d pixels of a line of 80 in bins %0d and %0d", k,
+                                 flat_count + spot_count, flat_bin, spot_bin));
+      end else begin
+        #(first_offset + 0.5 * i);
+        host::read(port_address(k, PORT_HIST + flat_bin), data);
+        if (int'(data) != flat_count)
+          report_error($sformatf("port %0d bin %0d read %0.1f ns after frame valid fell gives %0d, expected %0d", k,
+                                 flat_bin, first_offset + 0.5 * i, data, flat_count));
+      end
+      if (i >= 0 && i < writes) begin
+        host::read(port_address(k, PORT_HIST + spot_bin), data);
+        if (int'(data) != spot_count) report_error($sformatf("port %0d took a DEFECT write that ended after frame valid rose", k));
+        host::write(port_address(k, PORT_DEFECT), 32'd200);
+        #200.0;
+      end
+      while (camera_busy[k]) #20.0;
+    end
+  endtask
+
+  function automatic int lines_logged(int k);
+    int count;
+    count = 0;
+    foreach (history[k][i]) if (!history[k][i].is_flush()) count++;
+    return count;
+  endfunction
 
   // PLL B stopped in a write to camera 3's DEADLINE, swept over the hclk cycles in which the core takes it, with an AHB reset
   // and then a read of camera 1's DEADLINE while it is stopped. A write that the core has begun completes at its own

@@ -140,6 +140,7 @@ module lsched_tb_camera (
         return (colour == region) ? 12'hFFF : 12'h000;
       end
       PATTERN_FLAT: return 12'(512 + 64 * (y % 4) + x % 7);
+      PATTERN_SPOTS: return (x % 8 == 4) ? 12'd1024 : 12'd512;
       default: return 12'($urandom_range(0, 4095));
     endcase
   endfunction

@@ -102,6 +102,7 @@ package lsched_tb_pkg;
   localparam int PATTERN_RANDOM = 0;
   localparam int PATTERN_PATCHES = 1;
   localparam int PATTERN_FLAT = 2;
+  localparam int PATTERN_SPOTS = 3;       // 512, with 1024 in every eighth column from column 4
 
   class frame_plan;
     realtime start;            // frame valid rises at the first rx_clk cycle from here on
