@@ -102,3 +102,52 @@ to 390 ps, partition clk_core pins 173 to 203 ps. With the partition's own
 160 to 177 ps the partition registers stand at about 335 to 380 ps. The top's
 trunk to the far partitions is thus about 200 ps against the planned 300.
 These figures come from our own report, not from the project's clock checks.
+
+Receiver clocks in shift
+------------------------
+
+The project's flat timing check on this layout found hold in shift missing by
+519 ps (SS) and 319 ps (FF) inside the partitions, on the receiver-to-core
+synchronizers and FIFO words: in shift, scan_clk reaches each partition's
+rx_clk pin from its receiver mux on the bottom edge about 580 ps before the
+clk_core trunk brings it to the clk_core pin. The tree step now puts a chain
+behind each receiver mux (31 to 33 BUFx4f, 22.3 ps a stage as measured) that
+brings the rx_clk pin to the clk_core pin less the 40 ps by which the
+partition's rx_clk tree is the longer. After the chains the rx_clk pins lead by
+18 to 27 ps at SS. The AHB chain behind the hclk mux, by the same measure,
+moved the AHB registers by only 32 ps; its effect was not followed further.
+
+This layout was built beside the signed-off one (``build/pd/alt``), while the
+whole sign-off of the first ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - without the chains
+     - with the chains
+   * - flat hold, shift, FF (ps)
+     - -318.8 (TNS -211,068)
+     - -58.5 (TNS -17,298)
+   * - flat hold, shift, SS (ps)
+     - -518.8
+     - -30.5
+   * - flat scan hold, shift, FF (ps)
+     - -179.3
+     - -4.2
+   * - flat setup r1 SS / hold r1 FF (ps)
+     - +10.2 / +12.4
+     - +8.2 / +10.3
+   * - top hold, shift SS, flow's extraction (ps)
+     - +10.2
+     - -7.0 (camera inputs of u_port2 and u_port3)
+   * - cells, hold buffers
+     - 33,646, 3,184
+     - 35,528, 4,819
+   * - detailed route
+     - 0 violations
+     - 0 violations
+
+The remaining flat misses are the same synchronizer and FIFO paths, now within
+the derates of two 600 ps clock paths that part at the scan_clk root. Not run
+on the second layout: the whole sign-off.

@@ -119,6 +119,17 @@ the stage that measures them has run.
      - 0 (router)
      - 108,996 design
      - 33,646 cells
+   * - 006
+     - 402be2d + flow
+     - lsched_top
+     - routed, with receiver clock chains (build/pd/alt)
+     - +8.2 (worst scene)
+     - 0
+     - -7.0 (shift, SS)
+     - 9 edges over adjusted capacity, none over tracks
+     - 0 (router)
+     - 109,160 design
+     - 35,528 cells
 
 Rows marked "402be2d + flow" ran on that commit with the clock tree, routing and
 final stages added to the flow. Cells count neither taps nor fillers.
@@ -134,3 +145,4 @@ Records:
   clock mux region.
 - ``006-top-routed.rst``: the top's clock trees, the channel layers and the
   route.
+- ``007-signoff.rst``: excerpts of the first whole sign-off of both levels.

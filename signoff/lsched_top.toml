@@ -137,3 +137,9 @@ uncertainty_ns = [0.008, 0.3]
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]"]
 reason = "every register is a 32-bit word, so the byte address bits are read by nothing, and a transfer is told by htrans[1] alone"
+
+# LOCK-UP LATCH
+[[allow]]
+what = "latch"
+names = ["scan_lockup_u_clock_mux.u_enable_a_sync.stage[0]"]
+reason = "the lock-up latch of chain 19, where the chain passes from the clk_a select flops to the clk_b ones, holds the shifted bit for half a cycle"

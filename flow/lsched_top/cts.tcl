@@ -69,12 +69,42 @@ set stages [expr {max(0, int(round($lag / $stage_delay)))}]
 puts [format "clock: the AHB registers lead the clk_core registers by %.1f ps in shift" $lag]
 if {$stages} {
   delay_clock_output u_hclk_mux.u_mux Y $delay_buffer $stages
+  detailed_placement
   estimate_parasitics -placement
   set lag [expr {[mean_arrival $core_pins shift_SS] - [mean_arrival $ahb_pins shift_SS]}]
   puts [format "clock: after %d stages the AHB registers lead by %.1f ps in shift" $stages $lag]
 }
 report_clock_latency
 report_clock_skew
+
+# RECEIVER CLOCKS
+# In shift each partition's rx_clk pin takes scan_clk from its receiver mux on the bottom edge, several
+# hundred ps before the clk_core trunk brings it to the partition's clk_core pin, and every path from
+# the receiver side to the core side inside the partition would miss hold. A chain behind each
+# receiver mux brings the rx_clk pin to the clk_core pin less the difference of the partition's own
+# trees (rx_clk is about 40 ps longer). rx_clk is asynchronous to every other clock in r1 and r2, and
+# the camera budgets count from the pin.
+set tree_difference 40.0
+# Measured per stage on these chains, where each buffer drives the next one beside it.
+set receiver_stage_delay 22.3
+detailed_placement
+estimate_parasitics -placement
+foreach camera {0 1 2 3 4 5 6 7} {
+  set core_pin [get_pins u_port$camera/clk_core]
+  set receiver_pin [get_pins u_port$camera/rx_clk]
+  set lag [expr {[mean_arrival $core_pin shift_SS] - [mean_arrival $receiver_pin shift_SS] - $tree_difference}]
+  set stages [expr {max(0, int(round($lag / $receiver_stage_delay)))}]
+  puts [format "clock: rx_clk of u_port%d leads its clk_core by %.1f ps in shift" $camera $lag]
+  if {$stages} {
+    delay_clock_output u_rx_mux$camera.u_mux Y $delay_buffer $stages
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach camera {0 1 2 3 4 5 6 7} {
+  set lag [expr {[mean_arrival [get_pins u_port$camera/clk_core] shift_SS] - [mean_arrival [get_pins u_port$camera/rx_clk] shift_SS] - $tree_difference}]
+  puts [format "clock: after the chain rx_clk of u_port%d leads by %.1f ps in shift" $camera $lag]
+}
 
 # REPAIR
 detailed_placement
