@@ -80,6 +80,19 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The leaf net whose driver stands nearest to (x, y): its name, its driver and the distance.
+proc nearest_leaf {leaves x y} {
+  set best {}
+  dict for {name driver} $leaves {
+    lassign [pin_center [$driver findITerm Y]] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {![llength $best] || $distance < [lindex $best 2]} {
+      set best [list $name $driver $distance]
+    }
+  }
+  return $best
+}
+
 # Each detached pin joins the leaf net of its old tree whose driver stands nearest to it.
 proc attach_clock_pins {detached} {
   set block [ord::get_db_block]
@@ -90,16 +103,7 @@ proc attach_clock_pins {detached} {
       error "no leaf of the tree from $source for [[$iterm getInst] getName]"
     }
     lassign [pin_center $iterm] x y
-    set best ""
-    set best_distance 0
-    dict for {name driver} $leaves {
-      lassign [pin_center [$driver findITerm Y]] dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $name
-        set best_distance $distance
-      }
-    }
+    lassign [nearest_leaf $leaves $x $y] best - best_distance
     $iterm connect [$block findNet $best]
     puts [format "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on %s, %.1f um from its driver" \
       $best [microns $best_distance]]
@@ -118,16 +122,7 @@ proc attach_clock_pins_buffered {detached buffer} {
       error "no leaf of the tree from $source for [[$iterm getInst] getName]"
     }
     lassign [pin_center $iterm] x y
-    set best ""
-    set best_distance 0
-    dict for {name driver} $leaves {
-      lassign [pin_center [$driver findITerm Y]] dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $driver
-        set best_distance $distance
-      }
-    }
+    lassign [nearest_leaf $leaves $x $y] - best best_distance
     set macro [[$iterm getInst] getName]
     set clock_buffer [odb::dbInst_create $block $master "clock_pin_buffer_$macro"]
     set clock_net [odb::dbNet_create $block "clock_pin_net_$macro"]
