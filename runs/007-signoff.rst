@@ -93,3 +93,26 @@ to end the clk_a part of chain 19 on a flop other than the select
 synchronizer's first stage, and the port buffers need placement to buffer the
 output ports as well. The sign-off times the partitions by their Liberty
 views, so the shift-mode misses inside them (run 006) do not show here.
+
+Top, second whole run
+---------------------
+
+With the lock-up latch allowed, ``signoff run signoff/lsched_top.toml -j 8``
+ran again on the same top layout (run 006, ``build/lsched_top/6_final``)::
+
+   PASS  structure    7 of 7 items passed
+   OPEN  crossings    11 of 12 items passed
+   OPEN  electrical   18 of 19 items passed
+   FAIL  ir           1 of 2 items passed
+           fail drop/VDD: 2.0513 % (at most 2), 14.4 mV at u_context.u_context_ram.u_mem (17.705, 378.96)
+   FAIL  clocks       15 of 21 items passed
+           fail port_skew/r1/SS/hclk: 0.49247 ns (at most 0.2), u_ahb.access_wdata[11]$_DFFE_PP_/CLK at 0.5931, mean 0.1006
+   PASS  slack, lvs, placement, grid, power, mutants, macros, parasitics, corners,
+         exceptions, constrained, sdc, routing, bench, coverage, gatesim, equiv, rtl, design, size, lock
+
+Power and IR count each ``lsched_port`` with the 8.617 mW of its own run, so
+the partitions load the top's grid. The drop peaks at the context SRAM in the
+upper left corner, the farthest point from the M9 supply pins. Six AHB port
+registers sit on a late branch of the hclk tree behind the chain that delays
+it in shift. The slack row for the receiver chains' layout was taken off the
+pending list, since that layout is not the one judged here.
