@@ -130,6 +130,17 @@ the stage that measures them has run.
      - 0 (router)
      - 109,160 design
      - 35,528 cells
+   * - 007
+     - 270f17c
+     - lsched_top
+     - sign-off, all checks but drc (run 006 layout)
+     - +16.1 / +323.1
+     - 0 / 0
+     - +8.9 (shift, FF)
+     - 8 edges over adjusted capacity
+     - drc not ended
+     - 108,996 design
+     - 33,646 cells
 
 Rows marked "402be2d + flow" ran on that commit with the clock tree, routing and
 final stages added to the flow. Cells count neither taps nor fillers.
