@@ -30,7 +30,7 @@ TOP_MACRO_LIBS := $(TOP_SRAM_LIBS) $(PORT)/lsched_port_slow.lib
 
 .PHONY: all FORCE lsched_port lsched_top \
 	lsched_port-synth lsched_port-floorplan lsched_port-pdn lsched_port-place lsched_port-cts lsched_port-grt \
-	lsched_port-route lsched_port-final lsched_port-gds lsched_port-abstract lsched_port-timing lsched_port-equiv \
+	lsched_port-route lsched_port-eco lsched_port-final lsched_port-gds lsched_port-abstract lsched_port-timing lsched_port-equiv \
 	lsched_top-synth lsched_top-floorplan lsched_top-pdn lsched_top-place lsched_top-cts lsched_top-grt \
 	lsched_top-route lsched_top-final lsched_top-gds lsched_top-timing \
 	check-layout check-layout-refuses versions pictures clean-lsched_port clean-lsched_top
@@ -113,11 +113,18 @@ $(PORT)/route.key: $(PORT)/5_1_grt.odb FORCE
 $(PORT)/5_2_route.odb: $(PORT)/route.key
 	$(call pnr,$(PORT),route,flow/lsched_port/route.tcl,$(PORT_ENV) DB_IN=$(PORT)/5_1_grt.odb DB_OUT=$@,$(PORT_UNLOADED))
 
-$(PORT)/final.key: $(PORT)/5_2_route.odb FORCE
+# Cells whose routed pins left a rule marker are changed and their nets routed again.
+$(PORT)/eco.key: $(PORT)/5_2_route.odb FORCE
+	$(call key,$< flow/lsched_port/eco.tcl $(FLOW_LATE) $(PORT_SDC),$(PNR_TOOL_VERSION))
+
+$(PORT)/5_3_eco.odb: $(PORT)/eco.key
+	$(call pnr,$(PORT),eco,flow/lsched_port/eco.tcl,$(PORT_ENV) DB_IN=$(PORT)/5_2_route.odb DB_OUT=$@,$(PORT_UNLOADED))
+
+$(PORT)/final.key: $(PORT)/5_3_eco.odb FORCE
 	$(call key,$< flow/lsched_port/final.tcl $(FLOW_LATE) $(PORT_SDC),$(PNR_TOOL_VERSION))
 
 $(PORT)/6_final.odb: $(PORT)/final.key
-	$(call pnr,$(PORT),final,flow/lsched_port/final.tcl,$(PORT_ENV) DB_IN=$(PORT)/5_2_route.odb DB_OUT=$@,$(PORT_UNLOADED))
+	$(call pnr,$(PORT),final,flow/lsched_port/final.tcl,$(PORT_ENV) DB_IN=$(PORT)/5_3_eco.odb DB_OUT=$@,$(PORT_UNLOADED))
 
 # The final stage writes the DEF and the netlist beside the database.
 $(PORT)/6_final.gds: $(PORT)/6_final.odb flow/stream_gds.py
@@ -141,6 +148,7 @@ lsched_port-place: $(PORT)/3_place.odb
 lsched_port-cts: $(PORT)/4_cts.odb
 lsched_port-grt: $(PORT)/5_1_grt.odb
 lsched_port-route: $(PORT)/5_2_route.odb
+lsched_port-eco: $(PORT)/5_3_eco.odb
 lsched_port-final: $(PORT)/6_final.odb
 lsched_port-gds: $(PORT)/6_final.gds
 lsched_port-abstract: $(PORT)/lsched_port.lef
