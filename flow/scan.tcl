@@ -55,41 +55,67 @@ proc clock_root {flop} {
   return ""
 }
 
-# The net behind a chain of buffers and inverters.
-proc net_source {net} {
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+# A synchronizer's first stage: the logic ahead of its D reaches back to an asynchronous port or to
+# a flop of another domain. The search runs through combinational cells, so that a select that is
+# gated on its way to the flop is found too.
+proc first_stage {flop asynchronous_ports domain_of} {
+  set domain [dict get $domain_of [$flop getName]]
+  set nets [list [[$flop findITerm D] getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in $asynchronous_ports} {
+        return 1
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return $net
-}
-
-# A synchronizer's first stage: its D comes from an asynchronous port or from a flop of another domain.
-proc first_stage {flop asynchronous_ports domain_of} {
-  set net [net_source [[$flop findITerm D] getNet]]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] in $asynchronous_ports} {
-      return 1
-    }
-  }
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [dict exists $domain_of [$driver getName]]} {
-      return [expr {[dict get $domain_of [$driver getName]] ne [dict get $domain_of [$flop getName]]}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[dict exists $domain_of [$driver getName]]} {
+        if {[dict get $domain_of [$driver getName]] ne $domain} {
+          return 1
+        }
+      } elseif {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+        continue
+      } else {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend nets [$input getNet]
+          }
+        }
+      }
     }
   }
   return 0
+}
+
+# Puts last in each run of flops of one root a flop that is no synchronizer's first stage, so that
+# neither the chain's end nor the flop ahead of a lock-up latch samples another domain.
+proc end_runs_off_first_stages {part asynchronous_ports domain_of} {
+  set result {}
+  set run {}
+  foreach flop [concat $part [list ""]] {
+    if {[llength $run] && ($flop eq "" ||
+        [dict get $domain_of [$flop getName]] ne [dict get $domain_of [[lindex $run 0] getName]])} {
+      set index [expr {[llength $run] - 1}]
+      while {$index >= 0 && [first_stage [lindex $run $index] $asynchronous_ports $domain_of]} {
+        incr index -1
+      }
+      if {$index < 0} {
+        error "scan: every flop of a run on [dict get $domain_of [[lindex $run 0] getName]] is a synchronizer's first stage"
+      }
+      lappend result {*}[linsert [lreplace $run $index $index] end [lindex $run $index]]
+      set run {}
+    }
+    if {$flop ne ""} {
+      lappend run $flop
+    }
+  }
+  return $result
 }
 
 proc remove_dead_drivers {net} {
@@ -165,15 +191,7 @@ proc stitch_scan_chains {chains asynchronous_ports {band 5.0}} {
       set part [lrange $order 0 [expr {$size - 1}]]
       set order [lrange $order $size end]
 
-      # End on a flop that is no synchronizer's first stage.
-      set index [expr {[llength $part] - 1}]
-      while {$index >= 0 && [first_stage [lindex $part $index] $asynchronous_ports $domain_of]} {
-        incr index -1
-      }
-      if {$index < 0} {
-        error "scan: every flop of $scan_in is a synchronizer's first stage"
-      }
-      set part [linsert [lreplace $part $index $index] end [lindex $part $index]]
+      set part [end_runs_off_first_stages $part $asynchronous_ports $domain_of]
 
       set previous [[$block findBTerm $scan_in] getNet]
       set previous_root ""
