@@ -27,6 +27,8 @@ TOP_SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fa
 TOP_SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 TOP_MACRO_LEFS := $(TOP_SRAM_LEFS) $(PORT)/lsched_port.lef
 TOP_MACRO_LIBS := $(TOP_SRAM_LIBS) $(PORT)/lsched_port_slow.lib
+# The partition's timing views at the three corners, which every timed top stage reads.
+PORT_VIEWS := $(PORT)/lsched_port_slow.lib $(PORT)/lsched_port_fast.lib $(PORT)/lsched_port_typical.lib
 
 .PHONY: all FORCE lsched_port lsched_top \
 	lsched_port-synth lsched_port-floorplan lsched_port-pdn lsched_port-place lsched_port-cts lsched_port-grt \
@@ -192,12 +194,12 @@ $(TOP)/2_pdn.odb: $(TOP)/pdn.key
 	$(call pnr,$(TOP),pdn,flow/lsched_top/pdn.tcl,$(TOP_ENV) DB_IN=$(TOP)/1_floorplan.odb DB_OUT=$@)
 
 $(TOP)/place.key: $(TOP)/2_pdn.odb FORCE
-	$(call key,$< flow/lsched_top/place.tcl flow/lsched_top/channel.tcl $(PNR_HOOKS) $(FLOW_COMMON) constraints/lsched_top.r1.sdc constraints/lsched_top.func.sdc constraints/derates.sdc,$(PNR_TOOL_VERSION))
+	$(call key,$< flow/lsched_top/place.tcl flow/lsched_top/channel.tcl flow/clock.tcl $(PNR_HOOKS) $(FLOW_COMMON) $(PORT_VIEWS) constraints/lsched_top.r1.sdc constraints/lsched_top.func.sdc constraints/derates.sdc,$(PNR_TOOL_VERSION))
 
 $(TOP)/3_place.odb: $(TOP)/place.key
 	$(call pnr,$(TOP),place,flow/lsched_top/place.tcl,$(TOP_ENV) DB_IN=$(TOP)/2_pdn.odb SDC_FILE=constraints/lsched_top.r1.sdc DB_OUT=$@,m_axis_aclk)
 
-TOP_LATE := $(FLOW_LATE) flow/lsched_top/channel.tcl $(PNR_HOOKS)
+TOP_LATE := $(FLOW_LATE) flow/lsched_top/channel.tcl $(PNR_HOOKS) $(PORT_VIEWS)
 
 $(TOP)/cts.key: $(TOP)/3_place.odb FORCE
 	$(call key,$< flow/lsched_top/cts.tcl $(TOP_LATE) $(TOP_SDC),$(PNR_TOOL_VERSION))

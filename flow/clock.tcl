@@ -165,14 +165,17 @@ proc register_clock_pins {clock} {
 }
 
 # A chain of buffers right behind a cell's output, placed beside it, delays the whole tree below it.
-proc delay_clock_output {inst_name pin buffer stages} {
+proc delay_clock_output {inst_name pin buffer stages {round 0}} {
   set block [ord::get_db_block]
   set driver [$block findInst $inst_name]
   set output [$driver findITerm $pin]
   set net [$output getNet]
   lassign [$driver getLocation] x y
   set master [[ord::get_db] findMaster $buffer]
-  set name [string map {. _} $inst_name]_delay
+  set name [string map {. _} $inst_name]_delay[expr {$round ? $round : ""}]
+  # A kept clock cell is freed for the new connection and kept again after it.
+  set kept [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
   set previous [odb::dbNet_create $block ${name}_net_in]
   $previous setSigType CLOCK
   $output disconnect
@@ -190,5 +193,69 @@ proc delay_clock_output {inst_name pin buffer stages} {
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
   }
+  $driver setDoNotTouch $kept
   puts "clock: $stages stages of $buffer behind $inst_name/$pin"
+}
+
+# Puts a buffer of its own between a port and the net that drives it, beside the port; the net keeps
+# its other loads. Returns the new instance.
+proc buffer_output_port {port_name buffer} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL"} {
+    error "no port $port_name"
+  }
+  set net [$port getNet]
+  set name [string map {[ _ ] _} $port_name]_port
+  set port_net [odb::dbNet_create $block ${name}_net]
+  $port_net setSigType [$net getSigType]
+  $port disconnect
+  $port connect $port_net
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] ${name}_buffer]
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $port_net
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$cell getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$cell getMaster] getHeight])}]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+# The clock muxes, gates and OR cells that the RTL builds by hand, which repair must not copy or
+# resize: a copy splits a clock into trees that are no longer balanced.
+proc keep_clock_cells {} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(AO22|OR2|ICG)} [[$inst getMaster] getName]] &&
+        [regexp {\.u_(mux|or|icg)$} [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "clock: $kept hand-built clock cells kept from repair"
+  return $kept
+}
+
+# Delays the tree behind a cell's output until the lag that the script 'lag' measures (ps) is within
+# half a stage. The first round takes its stages from the guessed stage delay, rounded down, and
+# each later round from the delay that the last one measured; detailed placement legalizes each chain.
+proc align_clock_output {inst_name pin buffer stage_delay lag} {
+  set per_stage $stage_delay
+  for {set round 0} {$round < 3} {incr round} {
+    set before [uplevel #0 $lag]
+    set stages [expr {$round ? int(round($before / $per_stage)) : int(floor($before / $per_stage))}]
+    if {$stages <= 0} {
+      break
+    }
+    delay_clock_output $inst_name $pin $buffer $stages $round
+    detailed_placement
+    estimate_parasitics -placement
+    set after [uplevel #0 $lag]
+    set per_stage [expr {max(1.0, ($before - $after) / $stages)}]
+    puts [format "clock: round %d, %d stages behind %s: lag %.1f to %.1f ps, %.1f ps a stage" \
+      $round $stages $inst_name $before $after $per_stage]
+  }
+  return [uplevel #0 $lag]
 }

@@ -141,5 +141,5 @@ reason = "every register is a 32-bit word, so the byte address bits are read by 
 # LOCK-UP LATCH
 [[allow]]
 what = "latch"
-names = ["scan_lockup_u_clock_mux.u_enable_a_sync.stage[0]"]
-reason = "the lock-up latch of chain 19, where the chain passes from the clk_a select flops to the clk_b ones, holds the shifted bit for half a cycle"
+names = ["scan_lockup_*"]
+reason = "chain 19 passes from the clk_a select flops to the clk_b ones through one lock-up latch, which holds the shifted bit for half a cycle; the stitching names it after the first clk_b flop"

@@ -36,6 +36,11 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -max_slew 50 -max_skew 40 -apply_ndr none
 attach_clock_pins_buffered $sram_pins $clock_buffer
 
+# FORWARDED CLOCK
+# m_axis_aclk leaves from the root of the clk_core tree through a buffer of its own, so that the
+# port drives no clock pin straight.
+buffer_output_port m_axis_aclk BUFx4f_ASAP7_75t_R
+
 # SCAN CLOCK
 # In shift, scan_clk runs from its pin on the left edge to the clock mux at the corner, the hclk mux
 # and the eight receiver muxes along the bottom edge. Its own net gets a tree in the shift mode; the
@@ -60,20 +65,18 @@ estimate_parasitics -placement
 # the AHB tree to the clk_core registers' mean arrival. In r1 and r2 hclk is asynchronous to the other
 # clocks, and the AHB port budgets follow the tree.
 set_mode r1
-set core_pins [register_clock_pins clk_core]
-set ahb_pins [register_clock_pins hclk]
-set lag [expr {[mean_arrival $core_pins shift_SS] - [mean_arrival $ahb_pins shift_SS]}]
-set delay_buffer BUFx4f_ASAP7_75t_R
-set stage_delay 18.0
-set stages [expr {max(0, int(round($lag / $stage_delay)))}]
-puts [format "clock: the AHB registers lead the clk_core registers by %.1f ps in shift" $lag]
-if {$stages} {
-  delay_clock_output u_hclk_mux.u_mux Y $delay_buffer $stages
-  detailed_placement
-  estimate_parasitics -placement
-  set lag [expr {[mean_arrival $core_pins shift_SS] - [mean_arrival $ahb_pins shift_SS]}]
-  puts [format "clock: after %d stages the AHB registers lead by %.1f ps in shift" $stages $lag]
+set ::core_pins [register_clock_pins clk_core]
+set ::ahb_pins [register_clock_pins hclk]
+# The chains take the low-Vt buffer of the trees, so that they track the trees from the slow corner
+# to the fast one; with the regular-Vt buffer the receiver chains matched at the slow corner and
+# left the receiver side 116 ps late at the fast one (flat timing of the receiver-chain trial).
+set delay_buffer BUFx4f_ASAP7_75t_L
+proc ahb_lag {} {
+  expr {[mean_arrival $::core_pins shift_SS] - [mean_arrival $::ahb_pins shift_SS]}
 }
+puts [format "clock: the AHB registers lead the clk_core registers by %.1f ps in shift" [ahb_lag]]
+set lag [align_clock_output u_hclk_mux.u_mux Y $delay_buffer 18.0 ahb_lag]
+puts [format "clock: after the chain the AHB registers lead by %.1f ps in shift" $lag]
 report_clock_latency
 report_clock_skew
 
@@ -84,25 +87,16 @@ report_clock_skew
 # receiver mux brings the rx_clk pin to the clk_core pin less the difference of the partition's own
 # trees (rx_clk is about 40 ps longer). rx_clk is asynchronous to every other clock in r1 and r2, and
 # the camera budgets count from the pin.
-set tree_difference 40.0
-# Measured per stage on these chains, where each buffer drives the next one beside it.
-set receiver_stage_delay 22.3
+set ::tree_difference 40.0
 detailed_placement
 estimate_parasitics -placement
-foreach camera {0 1 2 3 4 5 6 7} {
-  set core_pin [get_pins u_port$camera/clk_core]
-  set receiver_pin [get_pins u_port$camera/rx_clk]
-  set lag [expr {[mean_arrival $core_pin shift_SS] - [mean_arrival $receiver_pin shift_SS] - $tree_difference}]
-  set stages [expr {max(0, int(round($lag / $receiver_stage_delay)))}]
-  puts [format "clock: rx_clk of u_port%d leads its clk_core by %.1f ps in shift" $camera $lag]
-  if {$stages} {
-    delay_clock_output u_rx_mux$camera.u_mux Y $delay_buffer $stages
-  }
+proc receiver_lag {camera} {
+  expr {[mean_arrival [get_pins u_port$camera/clk_core] shift_SS] -
+        [mean_arrival [get_pins u_port$camera/rx_clk] shift_SS] - $::tree_difference}
 }
-detailed_placement
-estimate_parasitics -placement
 foreach camera {0 1 2 3 4 5 6 7} {
-  set lag [expr {[mean_arrival [get_pins u_port$camera/clk_core] shift_SS] - [mean_arrival [get_pins u_port$camera/rx_clk] shift_SS] - $tree_difference}]
+  puts [format "clock: rx_clk of u_port%d leads its clk_core by %.1f ps in shift" $camera [receiver_lag $camera]]
+  set lag [align_clock_output u_rx_mux$camera.u_mux Y $delay_buffer 22.0 [list receiver_lag $camera]]
   puts [format "clock: after the chain rx_clk of u_port%d leads by %.1f ps in shift" $camera $lag]
 }
 

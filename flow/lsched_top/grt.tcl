@@ -33,7 +33,10 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 15 -skip_pin_swap
+# The routed layout of the receiver-chain trial read hold on a camera input in shift 22 ps below this
+# step's estimate (+15.1 ps here, -6.9 ps routed), where the reference is the clk_core registers'
+# mean arrival; the margin covers that.
+repair_timing -hold -hold_margin 30 -skip_pin_swap
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_incremental.rpt
 global_connect

@@ -34,9 +34,13 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells lsched_port
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMS
-# The SRAMs' supply bars run on M4 under the core's M5 straps.
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeram7_64x256} -halo {2 2 2 2}
+# The SRAMs' supply bars run on M4. Over the SRAMs M5 straps at a quarter of the core's pitch take
+# their current up to the core's M6 straps: with the core's M5 straps alone the context SRAM in the
+# upper left corner dropped 2.05%.
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeram7_64x256} -halo {1 1 1 1}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/clock.tcl
 source flow/checks.tcl
 source flow/lsched_top/channel.tcl
 source $::env(PNR_HOOKS)
@@ -14,6 +15,9 @@ set_dont_use $flow_dont_use
 # buffers. The channel nets keep to upper layers from the first estimate on.
 skip_noise_repair
 route_nets_on_layers [channel_nets] $channel_layers
+# Setup repair copied the hclk mux fifteen times, so that the delay chain behind it reached six of
+# the AHB registers only. The hand-built clock cells stay whole.
+keep_clock_cells
 
 # GLOBAL PLACEMENT
 set density 0.60
@@ -32,8 +36,14 @@ stitch_scan_chains [list \
   [list $select_roots {{scan_in[19] scan_out[19]}}]] {clk_sel core_rst_n hresetn}
 
 # PORT BUFFERS
-# Every switching input gets a buffer of its own, so that no port drives logic straight.
+# Every switching input gets a buffer of its own, so that no port drives logic straight, and every
+# output but the forwarded clock is driven by one; the clock tree step buffers m_axis_aclk.
 buffer_ports -inputs
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getIoType] eq "OUTPUT" && [$port getName] ne "m_axis_aclk" && [$port getNet] ne "NULL"} {
+    buffer_output_port [$port getName] BUFx2_ASAP7_75t_R
+  }
+}
 
 # REPAIR
 estimate_parasitics -placement
