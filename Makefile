@@ -12,8 +12,8 @@ PORT := $(BUILD)/lsched_port
 TOP := $(BUILD)/lsched_top
 PORT_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/port_*.sv)) rtl/port/lsched_port.sv
 TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/top_*.sv)) rtl/top/lsched_top.sv rtl/port/lsched_port.sv
-FLOW_COMMON := flow/setup.tcl flow/scan.tcl
-FLOW_LATE := flow/setup.tcl flow/scenes.tcl flow/clock.tcl flow/checks.tcl
+FLOW_COMMON := flow/setup.tcl flow/scan.tcl flow/ports.tcl
+FLOW_LATE := flow/setup.tcl flow/scenes.tcl flow/clock.tcl flow/ports.tcl flow/checks.tcl
 PORT_SDC := $(wildcard constraints/lsched_port.*.sdc) constraints/derates.sdc
 TOP_SDC := $(wildcard constraints/lsched_top.*.sdc) constraints/derates.sdc
 # Bits of the configuration bus that the partition never reads have no load and stay untimed.

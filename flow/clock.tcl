@@ -197,32 +197,6 @@ proc delay_clock_output {inst_name pin buffer stages {round 0}} {
   puts "clock: $stages stages of $buffer behind $inst_name/$pin"
 }
 
-# Puts a buffer of its own between a port and the net that drives it, beside the port; the net keeps
-# its other loads. Returns the new instance.
-proc buffer_output_port {port_name buffer} {
-  set block [ord::get_db_block]
-  set port [$block findBTerm $port_name]
-  if {$port eq "NULL"} {
-    error "no port $port_name"
-  }
-  set net [$port getNet]
-  set name [string map {[ _ ] _} $port_name]_port
-  set port_net [odb::dbNet_create $block ${name}_net]
-  $port_net setSigType [$net getSigType]
-  $port disconnect
-  $port connect $port_net
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] ${name}_buffer]
-  [$cell findITerm A] connect $net
-  [$cell findITerm Y] connect $port_net
-  set box [$port getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$cell getMaster] getWidth])}]
-  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$cell getMaster] getHeight])}]
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  return $cell
-}
-
 # The clock muxes, gates and OR cells that the RTL builds by hand, which repair must not copy or
 # resize: a copy splits a clock into trees that are no longer balanced.
 proc keep_clock_cells {} {

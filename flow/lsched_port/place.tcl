@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/ports.tcl
 source flow/checks.tcl
 read_libs
 read_db $::env(DB_IN)
@@ -16,8 +17,11 @@ global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 stitch_scan_chains {{rx_clk {{scan_in[0] scan_out[0]}}} {clk_core {{scan_in[1] scan_out[1]}}}} {rx_rst_n}
 
 # PORT BUFFERS
-# Every switching input gets a buffer of its own, so that no port drives logic straight.
+# Every switching input gets a buffer of its own, so that no port drives logic straight. buffer_ports
+# leaves out scan_en and test_mode, and the rx_rst_n buffer that setup repair put in was taken out by
+# later repair, so every input's buffer is kept from repair.
 buffer_ports -inputs
+buffer_input_ports {clk_core rx_clk} BUFx2_ASAP7_75t_R
 
 # REPAIR
 estimate_parasitics -placement

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/scenes.tcl
 source flow/clock.tcl
+source flow/ports.tcl
 source flow/checks.tcl
 source flow/lsched_top/channel.tcl
 source $::env(PNR_HOOKS)
@@ -39,7 +40,7 @@ attach_clock_pins_buffered $sram_pins $clock_buffer
 # FORWARDED CLOCK
 # m_axis_aclk leaves from the root of the clk_core tree through a buffer of its own, so that the
 # port drives no clock pin straight.
-buffer_output_port m_axis_aclk BUFx4f_ASAP7_75t_R
+[buffer_output_port m_axis_aclk BUFx4f_ASAP7_75t_R] setDoNotTouch 1
 
 # SCAN CLOCK
 # In shift, scan_clk runs from its pin on the left edge to the clock mux at the corner, the hclk mux

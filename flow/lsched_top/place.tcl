@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/scan.tcl
 source flow/clock.tcl
+source flow/ports.tcl
 source flow/checks.tcl
 source flow/lsched_top/channel.tcl
 source $::env(PNR_HOOKS)
@@ -39,11 +40,8 @@ stitch_scan_chains [list \
 # Every switching input gets a buffer of its own, so that no port drives logic straight, and every
 # output but the forwarded clock is driven by one; the clock tree step buffers m_axis_aclk.
 buffer_ports -inputs
-foreach port [[ord::get_db_block] getBTerms] {
-  if {[$port getIoType] eq "OUTPUT" && [$port getName] ne "m_axis_aclk" && [$port getNet] ne "NULL"} {
-    buffer_output_port [$port getName] BUFx2_ASAP7_75t_R
-  }
-}
+buffer_input_ports {clk_a clk_b hclk scan_clk rx_clk*} BUFx2_ASAP7_75t_R
+buffer_output_ports {m_axis_aclk} BUFx2_ASAP7_75t_R
 
 # REPAIR
 estimate_parasitics -placement
