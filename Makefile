@@ -34,7 +34,7 @@ PORT_VIEWS := $(PORT)/lsched_port_slow.lib $(PORT)/lsched_port_fast.lib $(PORT)/
 	lsched_port-synth lsched_port-floorplan lsched_port-pdn lsched_port-place lsched_port-cts lsched_port-grt \
 	lsched_port-route lsched_port-eco lsched_port-final lsched_port-gds lsched_port-abstract lsched_port-timing lsched_port-equiv \
 	lsched_top-synth lsched_top-floorplan lsched_top-pdn lsched_top-place lsched_top-cts lsched_top-grt \
-	lsched_top-route lsched_top-final lsched_top-gds lsched_top-timing \
+	lsched_top-route lsched_top-eco lsched_top-final lsched_top-gds lsched_top-timing \
 	check-layout check-layout-refuses versions pictures clean-lsched_port clean-lsched_top
 
 all: lsched_port lsched_top
@@ -219,11 +219,18 @@ $(TOP)/route.key: $(TOP)/5_1_grt.odb FORCE
 $(TOP)/5_2_route.odb: $(TOP)/route.key
 	$(call pnr,$(TOP),route,flow/lsched_top/route.tcl,$(TOP_ENV) DB_IN=$(TOP)/5_1_grt.odb DB_OUT=$@,$(TOP_UNLOADED))
 
-$(TOP)/final.key: $(TOP)/5_2_route.odb FORCE
+# Setup and hold repaired on the extracted routed wires; only the nets of changed cells are routed again.
+$(TOP)/eco.key: $(TOP)/5_2_route.odb FORCE
+	$(call key,$< flow/lsched_top/eco.tcl $(TOP_LATE) $(TOP_SDC),$(PNR_TOOL_VERSION))
+
+$(TOP)/5_3_eco.odb: $(TOP)/eco.key
+	$(call pnr,$(TOP),eco,flow/lsched_top/eco.tcl,$(TOP_ENV) DB_IN=$(TOP)/5_2_route.odb DB_OUT=$@,$(TOP_UNLOADED))
+
+$(TOP)/final.key: $(TOP)/5_3_eco.odb FORCE
 	$(call key,$< flow/lsched_top/final.tcl $(TOP_LATE) $(TOP_SDC),$(PNR_TOOL_VERSION))
 
 $(TOP)/6_final.odb: $(TOP)/final.key
-	$(call pnr,$(TOP),final,flow/lsched_top/final.tcl,$(TOP_ENV) DB_IN=$(TOP)/5_2_route.odb DB_OUT=$@,$(TOP_UNLOADED))
+	$(call pnr,$(TOP),final,flow/lsched_top/final.tcl,$(TOP_ENV) DB_IN=$(TOP)/5_3_eco.odb DB_OUT=$@,$(TOP_UNLOADED))
 
 # The partitions' own GDS goes in whole; the SRAMs stay black boxes.
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PORT)/6_final.gds flow/stream_gds.py
@@ -236,6 +243,7 @@ lsched_top-place: $(TOP)/3_place.odb
 lsched_top-cts: $(TOP)/4_cts.odb
 lsched_top-grt: $(TOP)/5_1_grt.odb
 lsched_top-route: $(TOP)/5_2_route.odb
+lsched_top-eco: $(TOP)/5_3_eco.odb
 lsched_top-final: $(TOP)/6_final.odb
 lsched_top-gds: $(TOP)/6_final.gds
 
