@@ -26,6 +26,11 @@ proc buffer_output_port {port_name buffer} {
   $port_net setSigType [$net getSigType]
   $port disconnect
   $port connect $port_net
+  # A netlist joins a net to the port of its name, so the port's name goes with the port.
+  if {[$net getName] eq $port_name} {
+    $net rename ${name}_driven
+    $port_net rename $port_name
+  }
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] ${name}_buffer]
   [$cell findITerm A] connect $net
   [$cell findITerm Y] connect $port_net
