@@ -1,0 +1,16 @@
+name,figure,value
+lsched_port,bench_line_cycles,960
+lsched_port,bench_line_gap,0
+lsched_port,cell_area_um2,4461.71
+lsched_port,core_area_um2,9429.98
+lsched_port,die_area_um2,9922.2
+lsched_port,excepted_endpoints,648
+lsched_port,exceptions,12
+lsched_port,hold_slack_ns,0.009253
+lsched_port,max_delays_ns,2.193
+lsched_port,period_ns,0.943
+lsched_port,power_mw,8.64601
+lsched_port,setup_slack_ns,0.109151
+lsched_port,synth_cells,23944
+lsched_port,timed_endpoints,38856
+lsched_port,wire_length_um,145734
