@@ -141,6 +141,50 @@ the stage that measures them has run.
      - drc not ended
      - 108,996 design
      - 33,646 cells
+   * - 008
+     - a1b1362
+     - lsched_port
+     - rebuilt, routed ECO, filled; flow's extraction
+     - +105.8 (worst scene)
+     - 0
+     - +12.9
+     - 0
+     - 0 (router); 0 V0.M1.AUX.3 over the whole GDS
+     - 5,917 cells
+     - 27,001 cells
+   * - 008
+     - a1b1362
+     - lsched_port
+     - whole sign-off, SIGNOFF PASS
+     - +109.2 / +407.0
+     - 0 / 0
+     - +9.3 (shift, FF)
+     - 0
+     - 0 (36 of 108 windows)
+     - 4,462 cells, 9,922 die
+     - 27,001 cells
+   * - 008
+     - a18efab
+     - lsched_top
+     - rebuilt, routed ECO, filled; flow's extraction
+     - +7.6 (worst scene)
+     - 0
+     - +5.8
+     - 28 edges over adjusted capacity, none over tracks
+     - 0 (router)
+     - 109,792 design
+     - 43,472 cells
+   * - 008
+     - a18efab
+     - lsched_top
+     - whole sign-off, SIGNOFF FAIL on drc alone
+     - +23.0 / +182.6
+     - 0 / 0
+     - +11.9 (shift, FF)
+     - 28 edges over adjusted capacity
+     - 2 V0.M1.AUX.3 (443 of 2,214 windows)
+     - 5,972 cells (top's own), 217,190 die
+     - 43,472 cells
 
 Rows marked "402be2d + flow" ran on that commit with the clock tree, routing and
 final stages added to the flow. Cells count neither taps nor fillers.
@@ -157,3 +201,5 @@ Records:
 - ``006-top-routed.rst``: the top's clock trees, the channel layers and the
   route.
 - ``007-signoff.rst``: excerpts of the first whole sign-off of both levels.
+- ``008-rebuild-signoff.rst``: the causes of run 007's misses, the flow changes that
+  mended them, and the whole sign-off of both rebuilt levels.

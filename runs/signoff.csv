@@ -14,3 +14,18 @@ lsched_port,setup_slack_ns,0.109151
 lsched_port,synth_cells,23944
 lsched_port,timed_endpoints,38856
 lsched_port,wire_length_um,145734
+lsched_top,bench_line_cycles,960
+lsched_top,bench_line_gap,0
+lsched_top,cell_area_um2,5972.14
+lsched_top,core_area_um2,215164
+lsched_top,die_area_um2,217194
+lsched_top,excepted_endpoints,512
+lsched_top,exceptions,14
+lsched_top,hold_slack_ns,0.011862
+lsched_top,max_delays_ns,2.193
+lsched_top,period_ns,0.943
+lsched_top,power_mw,154.757
+lsched_top,setup_slack_ns,0.022963
+lsched_top,synth_cells,24452
+lsched_top,timed_endpoints,49262
+lsched_top,wire_length_um,763302
