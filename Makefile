@@ -117,7 +117,7 @@ $(PORT)/5_2_route.odb: $(PORT)/route.key
 
 # Cells whose routed pins left a rule marker are changed and their nets routed again.
 $(PORT)/eco.key: $(PORT)/5_2_route.odb FORCE
-	$(call key,$< flow/lsched_port/eco.tcl $(FLOW_LATE) $(PORT_SDC),$(PNR_TOOL_VERSION))
+	$(call key,$< flow/lsched_port/eco.tcl flow/eco.tcl $(FLOW_LATE) $(PORT_SDC),$(PNR_TOOL_VERSION))
 
 $(PORT)/5_3_eco.odb: $(PORT)/eco.key
 	$(call pnr,$(PORT),eco,flow/lsched_port/eco.tcl,$(PORT_ENV) DB_IN=$(PORT)/5_2_route.odb DB_OUT=$@,$(PORT_UNLOADED))
@@ -221,7 +221,7 @@ $(TOP)/5_2_route.odb: $(TOP)/route.key
 
 # Setup and hold repaired on the extracted routed wires; only the nets of changed cells are routed again.
 $(TOP)/eco.key: $(TOP)/5_2_route.odb FORCE
-	$(call key,$< flow/lsched_top/eco.tcl $(TOP_LATE) $(TOP_SDC),$(PNR_TOOL_VERSION))
+	$(call key,$< flow/lsched_top/eco.tcl flow/eco.tcl $(TOP_LATE) $(TOP_SDC),$(PNR_TOOL_VERSION))
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.key
 	$(call pnr,$(TOP),eco,flow/lsched_top/eco.tcl,$(TOP_ENV) DB_IN=$(TOP)/5_2_route.odb DB_OUT=$@,$(TOP_UNLOADED))

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scenes.tcl
+source flow/eco.tcl
 set modes {r1 shift}
 set corners {SS FF}
 set ::clock_tree_built 1
@@ -11,38 +12,13 @@ source $platform/setRC.tcl
 set_dont_use $flow_dont_use
 
 # ROUTED ECO
-# Cells whose pin access left a rule marker in the routed layout, each with the marker. Each is
-# mirrored left to right within its row, which keeps its site and its neighbours and moves its pins,
-# so that the router reaches them another way. Only the wires of the nets on those cells are routed
-# again.
+# Cells whose pin access left a rule marker in the routed layout, each with the marker, are mirrored
+# within their rows (flow/eco.tcl). Only the wires of the nets on those cells are routed again.
 #   _33453_ (OAI21x1): V0.M1.AUX.3 at (32.37, 48.74) um, where the router widened the cell's M1 pin
 #   beside a V0
 #   _37382_ (OAI21x1): V0.M1.AUX.3 at (41.23, 3.10) um, the same
 set mirrored {_33453_ _37382_}
-set block [ord::get_db_block]
-set touched {}
-foreach name $mirrored {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
-  }
-  set box [$inst getBBox]
-  set x [$box xMin]
-  set y [$box yMin]
-  $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
-  $inst setLocation $x $y
-  set moved [$inst getBBox]
-  if {[$moved xMin] != $x || [$moved yMin] != $y} {
-    error "eco: $name moved from ($x, $y) to ([$moved xMin], [$moved yMin])"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend touched $net
-    }
-  }
-}
-set touched [lsort -unique $touched]
+set touched [mirror_in_row $mirrored]
 puts "eco: [llength $mirrored] cells mirrored, [llength $touched] nets routed again"
 check_placement -verbose
 

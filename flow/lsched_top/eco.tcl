@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scenes.tcl
+source flow/eco.tcl
 source flow/lsched_top/channel.tcl
 source $::env(PNR_HOOKS)
 set modes {r1 shift}
@@ -77,20 +78,10 @@ puts "eco: $upsized drivers of long wires made stronger"
 
 # PIN ACCESS
 # Cells whose routed pins left a V0.M1.AUX.3 marker (a V0 beside M1 that the router widened), each
-# mirrored left to right within its row so that the router reaches its pins another way.
+# mirrored within its row (flow/eco.tcl); the change list below routes their nets again.
 #   _36539_ (OR2x2): marker at (50.45, 217.75) um
 #   _35340_ (OR2x2): marker at (40.29, 246.11) um
-foreach name {_36539_ _35340_} {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
-  }
-  set box [$inst getBBox]
-  set x [$box xMin]
-  set y [$box yMin]
-  $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
-  $inst setLocation $x $y
-}
+mirror_in_row {_36539_ _35340_}
 detailed_placement
 set touched {}
 set changed 0
