@@ -154,5 +154,8 @@ signoff/pending).
      - 0.93% / 4.00%
    * - flat timing, shift hold SS / FF
      - -49.0 / -44.8 ps on D pins (SI pins +37.0 / +13.1 ps); r1 and r2 pass
-   * - flat timing, r1 setup SS
-     - see build/checks/flat/r1_SS.txt
+   * - flat timing, r1 setup / hold at SS
+     - +7.6 / +37.0 ps
+
+On the top layout of c0ca294 (the two cells mirrored) the same checks give shift hold
+-51.0 / -46.0 ps on D pins, with the scan path at +37.0 / +13.1 ps.
