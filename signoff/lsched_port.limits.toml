@@ -36,3 +36,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: 57.51 x 172.53 um, 1:3, from the 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9923

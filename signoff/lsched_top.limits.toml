@@ -82,3 +82,8 @@ max = 972
 [[goal]]
 figure = "bench_line_gap"
 max = 12
+
+# Outline at RTL freeze: bounding box 538.43 x 403.38 um of the L-shaped die
+[[goal]]
+figure = "die_area_um2"
+max = 217200
