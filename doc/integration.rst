@@ -1,0 +1,520 @@
+Integration notes
+=================
+
+``lsched_top`` goes into the chip as one hard block. It is an L-shaped die whose eight camera
+ports sit on the bottom edge and whose stream, AHB, clock and test ports sit on the left edge. The
+eight copies of the partition ``lsched_port`` are inside its GDS and need nothing from the chip. One
+routed database closes r1, r2 and shift, with no mode-specific netlist or fix (run 008).
+
+These notes are for the engineer who places the block. Measured figures marked run 008 come from
+that run's sign-off and own checks, on the top layout of a18efab and the partition layout of
+a1b1362; they will be replaced after the closing run. The views themselves are written from the
+current build, whose top is the a18efab layout with the two OR2x2 cells of the routed ECO mirrored
+(c0ca294) and whose partition is that of a1b1362.
+
+The partition is signed off; the top is not yet. Its whole sign-off in run 008 passed every check
+but drc, which found two V0.M1.AUX.3 markers in those two cells, and the mirrored layout has had no
+drc run. Our flat timing of shift also misses hold at SS on D pins inside the partitions, by
+49.0 ps in run 008 and 51.0 ps on the current layout. Those pins take no data in shift, and the
+scan path itself meets hold.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lower left (um)
+     - upper right (um)
+     - size (um)
+   * - die (bounding box)
+     - 0, 0
+     - 538.434, 403.380
+     - 538.434 x 403.380
+   * - notch, kept free
+     - 269.244, 201.690
+     - 538.434, 403.380
+     - 269.190 x 201.690
+   * - partitions ``u_port0`` to ``u_port7``, R0
+     - 4.080 + 67.536 k, 5.088
+     -
+     - 57.510 x 172.530 each
+
+The notch at the upper right is left for the safety island's lockstep controller. No cell, wire,
+pin or supply strap of the block lies in it. The LEF abstract gives the bounding box as its size
+and obstructs every layer that the block uses (the threshold layers and M1 to M9) over the L
+only, so the notch carries no obstruction. A placer that checks overlap by the size alone will not
+put the controller there by itself, so we place it as a fixed instance.
+
+Signal pins
+-----------
+
+Every signal pin is on the bottom or the left edge; the top and right edges and the notch's edges
+have none. Pins are 24 nm wide and 84 nm deep and stand at least two tracks apart. The table is
+written by ``scripts/def_pins.py`` from the final DEF; ``make handoff`` writes it again beside the
+views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 5 5 12 10 40
+
+   * - edge
+     - layer
+     - pins
+     - span (um)
+     - pitch min / usual (um)
+     - ports
+   * - bottom
+     - M5
+     - 416
+     - 6.060 to 491.532
+     - 0.096 / 0.096
+     - ``cam<k>_data[47:0]``, ``cam<k>_fv``, ``cam<k>_lv``, ``rx_clk<k>``, ``rx_rst_n<k>``, each
+       camera under its own partition
+   * - left
+     - M4
+     - 244
+     - 2.028 to 308.556
+     - 0.096 / 0.096
+     - ``clk_a``, ``clk_b``, ``clk_sel``, ``core_rst_n``, ``hclk``, ``hresetn``, ``hsel``,
+       ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hready``, ``hwdata[31:0]``,
+       ``hrdata[31:0]``, ``hreadyout``, ``hresp``, ``irq``, ``m_axis_aclk``,
+       ``m_axis_tdata[95:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser[3:0]``,
+       ``m_axis_tready``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[19:0]``,
+       ``scan_out[19:0]``
+
+Each input has a buffer of its own behind the pin and each output is driven by one, so the chip
+sees one cell load on an input and one driver on an output. The block is timed with a BUFx2 driving
+every input and 4 fF on every output.
+
+Power
+-----
+
+The supply pins are the M9 straps of the top's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - layer
+     - straps
+     - count
+     - width (um)
+     - pitch (um)
+     - centres (um)
+     - lengths (um)
+   * - VDD
+     - M9
+     - vertical
+     - 25
+     - 1.600
+     - 21.600
+     - 15.080 to 533.480
+     - 199.673 below the notch, 401.238 in the left half
+   * - VSS
+     - M9
+     - vertical
+     - 25
+     - 1.600
+     - 21.600
+     - 11.880 to 530.280
+     - as VDD
+
+Inside the block the grid has these layers. The M8 straps are the block's own; the chip routes no
+M8 or M9 of its own across the L and meets the block on the M9 pins, either from above through
+V9 or with M9 straps of the same width and pitch carried on in line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails of the top's rows
+   * - M5
+     - vertical
+     - 0.120
+     - 8.64 (2.16 over the SRAMs)
+     - the top's cells and SRAMs
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - the top's cells
+   * - M7
+     - vertical
+     - 0.544
+     - 21.6
+     - across the partitions' M6 supply pins and up to M8
+   * - M8
+     - horizontal
+     - 1.600
+     - 21.6
+     - mesh over the L
+   * - M9
+     - vertical
+     - 1.600
+     - 21.6
+     - mesh and supply pins
+
+IR drop
+^^^^^^^
+
+The block's share of static drop is 3% a rail, split as 1% inside the partition and 2% in the
+top's grid. Each level's analysis holds its own supply ideal: the partition at its M6 pins, the
+top at every point of its M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD, run 008
+     - VSS, run 008
+   * - ``lsched_port``
+     - 1%
+     - 0.19%
+     - 0.20%
+   * - ``lsched_top``
+     - 2%
+     - 1.79%
+     - 1.54%
+
+A cell in a partition therefore sees up to 1.99% in series with the chip's own drop. The chip must
+hold the supply on every M9 strap along its whole length, within what its own limit leaves after
+the block's 3%. A supply brought to the straps at a few points instead adds drop in the block's
+own M9 that neither analysis counted, so the chip's bumps or straps should run along the block's
+M9 straps.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - defined on
+     - r1
+     - r2
+     - shift
+   * - clk_a
+     - port ``clk_a``
+     - 943 ps, source of clk_core
+     - 943 ps, select flops only
+     -
+   * - clk_b
+     - port ``clk_b``
+     - 1,250 ps, select flops only
+     - 1,250 ps, source of clk_core
+     -
+   * - clk_core
+     - ``u_clock_mux.u_scan_mux.u_mux/Y``, generated (combinational) from the source
+     - 943 ps
+     - 1,250 ps
+     -
+   * - m_axis_aclk
+     - output port ``m_axis_aclk``, generated (combinational) from the mux output
+     - 943 ps
+     - 1,250 ps
+     - 10,000 ps, from scan_clk
+   * - rx_clk0 to rx_clk7
+     - ports ``rx_clk<k>``
+     - 6,667 ps
+     - 6,667 ps
+     -
+   * - hclk
+     - port ``hclk``
+     - 4,000 ps
+     - 4,000 ps
+     -
+   * - scan_clk
+     - port ``scan_clk``
+     - held at 0
+     - held at 0
+     - 10,000 ps, every register
+
+Setup and hold uncertainty are 28.3 and 8 ps on clk_a, 37.5 and 8 ps on clk_b, 120 and 8 ps on hclk,
+200 and 8 ps on the receiver clocks and 300 and 8 ps on scan_clk. clk_core and m_axis_aclk take those
+of their source. The clocks of different rows are asynchronous. Their paths meet only at
+synchronizers, each bounded to one clk_core period with no hold check.
+
+What the block measured, all from run 008 with the flow's extraction or sign-off's as stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion
+     - skew
+     - source
+   * - clk_core, from the mux output to all 20,662 sinks of top and partitions
+     - 414.0 ps at SS, 269.9 ps at FF
+     - 90.6 ps at SS, 84.7 ps at FF (limit 100)
+     - own clock check, r1
+   * - clk_core inside a partition, from its pin
+     - 165 ps mean at the port registers
+     - port skew 14.0 ps, r1 SS
+     - own clock check; sign-off of the partition
+   * - rx_clk inside a partition, from its pin
+     - 186.9 to 193.9 ps at SS (limit 350)
+     - 14.2 ps (limit 80); port skew 3.8 ps
+     - own clock check; sign-off of the partition
+   * - hclk, from the port to its 95 registers
+     - 567.0 to 568.4 ps at SS
+     - port skew 0.6 ps (limit 200)
+     - flow's extraction; sign-off
+   * - m_axis_aclk
+     - clk_core at the output pin
+     - not measured apart; the stream budgets below count from this pin
+     -
+
+The top's timing view at SS of the current build gives 271.0 to 310.2 ps from the ``clk_a`` pin to
+the mux output (early and late, with the 5% derates). With run 008's 414.0 ps from the mux output,
+a clk_core register sees its edge up to about 720 ps after the ``clk_a`` pin in r1. The path from
+``clk_b`` in r2 has not been measured apart.
+
+Port budgets
+------------
+
+A budget counts either from the clock at the pin or from the mean arrival of that clock at the
+block's registers, as the table says. Every minimum is 0 unless given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - modes
+     - clock
+     - budget
+   * - ``cam<k>_data``, ``cam<k>_fv``, ``cam<k>_lv``
+     - r1, r2
+     - rx_clk<k> at the pin
+     - input 3.0 ns, minimum and maximum
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``, ``m_axis_tready``
+     - r1, r2
+     - m_axis_aclk at the pin
+     - 45% of the period, 424.35 ps in r1 and 562.5 ps in r2
+   * - AHB inputs, ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
+     - r1, r2
+     - hclk, mean arrival
+     - 2.2 ns
+   * - ``scan_in[2k]``, ``scan_out[2k]``
+     - r1, r2
+     - rx_clk<k> at the pin
+     - 3.333 ns; hold only, since scan_en is 0
+   * - ``scan_in[2k+1]``, ``scan_out[2k+1]``, chains 16 and 17
+     - r1, r2
+     - clk_core, mean arrival
+     - half the period; hold only
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - r1, r2
+     - hclk, mean arrival
+     - 2.0 ns; hold only
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - r1, r2
+     - clk_a in, clk_b out, mean arrival
+     - 471.5 ps in, 625 ps out; hold only
+   * - every clocked port
+     - shift
+     - scan_clk, mean arrival
+     - 5.0 ns
+   * - ``clk_sel``, ``core_rst_n``, ``hresetn``, ``rx_rst_n<k>``
+     - all
+     - the clock that samples it at the pin (scan_clk in shift)
+     - input delay 0, at most one clk_core period to the first stage (943 ps in shift), no hold
+
+Resets
+------
+
+All resets are low active and synchronous behind two-stage synchronizers, because the ASAP7 scan
+flop has no asynchronous reset. Their clocks must run while they are low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clock that must run
+     - clears
+   * - ``core_rst_n``
+     - 100 ns
+     - clk_core, and rx_clk<k> for the receivers
+     - all clk_core logic of top and ports, the port receivers, FIFOs and histograms; not the
+       clock mux
+   * - ``rx_rst_n<k>``
+     - 100 ns
+     - rx_clk<k>, clk_core
+     - port k's receiver and both sides of its FIFO
+   * - ``hresetn``
+     - 100 ns
+     - hclk, clk_core
+     - the AHB slave and its side of the crossing
+
+No order between the three is required. At power-on we assert all of them together for at least
+100 ns with every clock running, as the bench does, and release them in any order. clk_a and clk_b
+must both run before clk_core is needed: the clock mux has no reset, and its enables settle from any
+start state within a few cycles of each clock only while both run.
+
+After release:
+
+- the top writes the default settings into the context SRAM for 64 clk_core cycles, and camera
+  register accesses wait for it;
+- AHB transfers whose address phase falls in the first two hclk cycles after ``hresetn`` rises
+  are ignored (OKAY, read data 0), and one in the first two hclk cycles after ``core_rst_n`` rises
+  can still end with ERROR;
+- a port ignores lines whose line valid rises in the first two rx_clk cycles after ``rx_rst_n``
+  rises, and every line until the next rising edge of frame valid.
+
+``test_mode`` holds every reset inactive so that the chains shift.
+
+Clock switch
+------------
+
+``clk_sel`` selects the source of clk_core (0 for clk_a, 1 for clk_b) and may change at any time
+while both sources run. The chip holds it unchanged for at least 20 ns after each change. Each
+source samples it through its own synchronizer:
+
+1. The old source's enable falls on its own clock, and its ICG stops the old source with clk_core
+   low.
+2. The new source sees the old enable low through two of its own flops, raises its enable, and
+   its ICG starts clk_core with a whole pulse.
+3. ``STATUS.CLK_B`` follows through a synchronizer on clk_core.
+
+The handover takes about 6.6 ns plus the old gate's low phase. Every clk_core high and low phase is
+at least half a clk_a period (471 ps), and no line is lost. The core needs no reset or drain, and
+clk_core keeps running through a core reset.
+
+On the stream, ``m_axis_aclk`` stops low for a few source cycles and then runs at the new period.
+No beat changes while it is stopped, and a beat that is valid stays valid with its data until it
+is taken, as AXI4-Stream requires. The sink must accept the pause and the change of period; from
+then on the r2 (or r1) budgets apply. The bench switches r1 to r2 and back twice while eight
+cameras run at the real line period, checks ``STATUS.CLK_B`` 1 us after each change, checks every
+row in order, and fails on an ``m_axis_aclk`` phase narrower than 471 ps. The chip's timing uses
+the r1 and r2 constraints as two modes; the switch itself is no timing mode.
+
+Scan
+----
+
+There are 20 chains, all shifted by scan_clk with ``test_mode`` and ``scan_en`` at 1, when the
+clock mux and the test muxes of every rx_clk and of hclk pass scan_clk. The domain column gives the
+clock that a chain's registers have in r1 and r2. Lengths are from the scan check of
+run 008 on the final netlists, which flushes every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - level
+     - domain in function
+     - registers
+     - inverting
+   * - 2k, k = 0 to 7
+     - ``u_port<k>``, its ``scan_in[0]`` to ``scan_out[0]``
+     - rx_clk<k>: receiver, filter, histogram, FIFO write side
+     - 4,471
+     - yes
+   * - 2k + 1, k = 0 to 7
+     - ``u_port<k>``, its ``scan_in[1]`` to ``scan_out[1]``
+     - clk_core: FIFO read side, writer, request, sender, registers
+     - 1,755
+     - yes
+   * - 16
+     - top
+     - clk_core
+     - 3,303
+     - yes
+   * - 17
+     - top
+     - clk_core
+     - 3,302
+     - no
+   * - 18
+     - top
+     - hclk
+     - 95
+     - yes
+   * - 19
+     - top
+     - clk_a select flops, one lock-up latch, clk_b select flops
+     - 10
+     - no
+
+Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. An inverting chain gives out the
+complement of the bit shifted in. The longest chain takes 4,471 shift cycles, 44.7 us at 100 MHz.
+
+Estimates
+---------
+
+The SRAMs (``fakeram_256x128`` in each partition, ``fakeram7_256x256`` and ``fakeram7_64x256`` in
+the top) have typical views only. They are timed at every corner from that view with 10% derates
+early and late on their own delays. The following therefore rest on those views and are estimates:
+
+- the slack of either level at SS and at FF wherever the worst path starts or ends at an SRAM,
+  in sign-off and in the hand-off's check of the written SDCs;
+- the clock arrival at the SRAM clock pins, which load the tree with the typical view's pin
+  capacitance.
+
+The IR drop is an estimate as well, though not from the views: its power counts each SRAM at the
+plan's fixed 3, 4 or 5 mW in r1.
+
+Hand-off files
+--------------
+
+``make handoff`` writes, for each level, into ``build/handoff/<level>/``. None of these files is
+committed. A listing beside them gives each file's size, SHA-256 and the stage or script that wrote
+it, and the target fails if a view is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``<level>.odb``, ``<level>.def``
+     - the routed database and its DEF, as the final stage wrote them
+   * - ``<level>.gds``
+     - the merged GDS; the top's includes the partitions' GDS, and the SRAMs stay black boxes that
+       the chip fills with their own layout
+   * - ``<level>.lef``
+     - the abstract; the top's has the notch open
+   * - ``<level>_slow.lib``, ``<level>_fast.lib``, ``<level>_typical.lib``
+     - timing views at SS, FF and TT
+   * - ``<level>.v``
+     - the final netlist without fill and tap cells (there are no decap cells)
+   * - ``<level>_physical.v``
+     - the final netlist with fill and tap cells and the supply connections
+   * - ``<level>_slow_fast_typical.spef``
+     - the flow's extraction of the routed wires
+   * - ``<level>.r1.sdc``, ``<level>.r2.sdc``, ``<level>.shift.sdc``
+     - each mode's constraints, to be read alone
+   * - ``<level>.pins.rst``
+     - the pin tables of this note, from the DEF
+   * - ``listing.txt``
+     - the listing
+
+Parasitics. ASAP7's extraction rules have a single corner, and sign-off too uses one extraction
+for SS, FF and TT. So each level has one SPEF, whose name says that it serves all three corners.
+
+Timing views. Each corner's view is written in a session of its own, with only that corner
+loaded, from the r1 constraints with the routed tree propagated on extracted wires. The drivers
+are left out, since the view would count the driver's delay into every arc. The partition's views
+are those that the top was built with. The top's come from its own routed database with the
+partition's view of the same corner.
+
+Constraints. The project's mode files read a helper of the sign-off command and variables set in
+other files, which the chip has neither of. For each mode we read the mode file on the final
+netlist with the flow's parasitics at SS, propagate the routed tree and write what the timer then
+holds with ``write_sdc``. The written file has every value expanded, ties each budget that counts
+from the mean arrival to the register clock pin nearest that mean at SS (``-reference_pin``), and
+sets the clocks propagated. A second, fresh timer session in another folder then reads the written file alone with
+the same netlist, Liberty and parasitics. Any warning while reading fails the target, and so does
+any difference from the original constraints in the worst setup or hold slack of any path group.
+At FF the reference pins stay those picked at SS, while sign-off picks them at each corner, so a
+budget can move against sign-off's by the spread of those registers' arrivals, which sign-off holds
+to 30 ps of their mean.
