@@ -78,6 +78,9 @@ $(PORT)/synth.v: $(PORT)/synth.key
 	@grep -E "FLOW-040|cells|area" $(PORT)/synth_results.txt | head -4
 
 PORT_ENV := MACRO_LEFS="$(PORT_MACRO_LEFS)" MACRO_LIBS="$(PORT_MACRO_LIBS)"
+# The stage scripts from the clock trees to the final stage are shared by both levels, which give
+# their settings in one file each.
+PORT_SETTINGS := flow/lsched_port/settings.tcl
 
 $(PORT)/floorplan.key: $(PORT)/synth.v FORCE
 	$(call key,$(PORT)/synth.v flow/lsched_port/floorplan.tcl $(FLOW_COMMON) constraints/lsched_port.r1.sdc constraints/lsched_port.func.sdc constraints/derates.sdc,$(PNR_TOOL_VERSION))
@@ -98,35 +101,35 @@ $(PORT)/3_place.odb: $(PORT)/place.key
 	$(call pnr,$(PORT),place,flow/lsched_port/place.tcl,$(PORT_ENV) DB_IN=$(PORT)/2_pdn.odb SDC_FILE=constraints/lsched_port.r1.sdc DB_OUT=$@)
 
 $(PORT)/cts.key: $(PORT)/3_place.odb FORCE
-	$(call key,$< flow/lsched_port/cts.tcl $(FLOW_LATE) $(PORT_SDC),$(PNR_TOOL_VERSION))
+	$(call key,$< flow/cts.tcl flow/lsched_port/trees.tcl $(PORT_SETTINGS) $(PNR_HOOKS) $(FLOW_LATE) $(PORT_SDC),$(PNR_TOOL_VERSION))
 
 $(PORT)/4_cts.odb: $(PORT)/cts.key
-	$(call pnr,$(PORT),cts,flow/lsched_port/cts.tcl,$(PORT_ENV) DB_IN=$(PORT)/3_place.odb DB_OUT=$@,$(PORT_UNLOADED))
+	$(call pnr,$(PORT),cts,flow/cts.tcl,$(PORT_ENV) LEVEL_SETTINGS=$(PORT_SETTINGS) DB_IN=$(PORT)/3_place.odb DB_OUT=$@,$(PORT_UNLOADED))
 
 $(PORT)/grt.key: $(PORT)/4_cts.odb FORCE
-	$(call key,$< flow/lsched_port/grt.tcl $(FLOW_LATE) $(PORT_SDC),$(PNR_TOOL_VERSION))
+	$(call key,$< flow/grt.tcl $(PORT_SETTINGS) $(PNR_HOOKS) $(FLOW_LATE) $(PORT_SDC),$(PNR_TOOL_VERSION))
 
 $(PORT)/5_1_grt.odb: $(PORT)/grt.key
-	$(call pnr,$(PORT),grt,flow/lsched_port/grt.tcl,$(PORT_ENV) DB_IN=$(PORT)/4_cts.odb DB_OUT=$@,$(PORT_UNLOADED))
+	$(call pnr,$(PORT),grt,flow/grt.tcl,$(PORT_ENV) LEVEL_SETTINGS=$(PORT_SETTINGS) DB_IN=$(PORT)/4_cts.odb DB_OUT=$@,$(PORT_UNLOADED))
 
 $(PORT)/route.key: $(PORT)/5_1_grt.odb FORCE
-	$(call key,$< flow/lsched_port/route.tcl $(FLOW_LATE) $(PORT_SDC),$(PNR_TOOL_VERSION))
+	$(call key,$< flow/route.tcl $(PORT_SETTINGS) $(PNR_HOOKS) $(FLOW_LATE) $(PORT_SDC),$(PNR_TOOL_VERSION))
 
 $(PORT)/5_2_route.odb: $(PORT)/route.key
-	$(call pnr,$(PORT),route,flow/lsched_port/route.tcl,$(PORT_ENV) DB_IN=$(PORT)/5_1_grt.odb DB_OUT=$@,$(PORT_UNLOADED))
+	$(call pnr,$(PORT),route,flow/route.tcl,$(PORT_ENV) LEVEL_SETTINGS=$(PORT_SETTINGS) DB_IN=$(PORT)/5_1_grt.odb DB_OUT=$@,$(PORT_UNLOADED))
 
 # Cells whose routed pins left a rule marker are changed and their nets routed again.
 $(PORT)/eco.key: $(PORT)/5_2_route.odb FORCE
-	$(call key,$< flow/lsched_port/eco.tcl flow/eco.tcl $(FLOW_LATE) $(PORT_SDC),$(PNR_TOOL_VERSION))
+	$(call key,$< flow/lsched_port/eco.tcl flow/eco.tcl $(PNR_HOOKS) $(FLOW_LATE) $(PORT_SDC),$(PNR_TOOL_VERSION))
 
 $(PORT)/5_3_eco.odb: $(PORT)/eco.key
 	$(call pnr,$(PORT),eco,flow/lsched_port/eco.tcl,$(PORT_ENV) DB_IN=$(PORT)/5_2_route.odb DB_OUT=$@,$(PORT_UNLOADED))
 
 $(PORT)/final.key: $(PORT)/5_3_eco.odb FORCE
-	$(call key,$< flow/lsched_port/final.tcl $(FLOW_LATE) $(PORT_SDC),$(PNR_TOOL_VERSION))
+	$(call key,$< flow/final.tcl $(PORT_SETTINGS) $(PNR_HOOKS) $(FLOW_LATE) $(PORT_SDC),$(PNR_TOOL_VERSION))
 
 $(PORT)/6_final.odb: $(PORT)/final.key
-	$(call pnr,$(PORT),final,flow/lsched_port/final.tcl,$(PORT_ENV) DB_IN=$(PORT)/5_3_eco.odb DB_OUT=$@,$(PORT_UNLOADED))
+	$(call pnr,$(PORT),final,flow/final.tcl,$(PORT_ENV) LEVEL_SETTINGS=$(PORT_SETTINGS) DB_IN=$(PORT)/5_3_eco.odb DB_OUT=$@,$(PORT_UNLOADED))
 
 # The final stage writes the DEF and the netlist beside the database.
 $(PORT)/6_final.gds: $(PORT)/6_final.odb flow/stream_gds.py
@@ -180,6 +183,7 @@ $(TOP)/synth.v: $(TOP)/synth.key
 	@grep -E "cells|area" $(TOP)/synth_results.txt | head -3
 
 TOP_ENV := MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)"
+TOP_SETTINGS := flow/lsched_top/settings.tcl
 
 $(TOP)/floorplan.key: $(TOP)/synth.v $(PORT)/lsched_port.lef FORCE
 	$(call key,$(TOP)/synth.v $(PORT)/lsched_port.lef flow/lsched_top/floorplan.tcl $(FLOW_COMMON) constraints/lsched_top.r1.sdc constraints/lsched_top.func.sdc constraints/derates.sdc,$(PNR_TOOL_VERSION))
@@ -202,22 +206,22 @@ $(TOP)/3_place.odb: $(TOP)/place.key
 TOP_LATE := $(FLOW_LATE) flow/lsched_top/channel.tcl $(PNR_HOOKS) $(PORT_VIEWS)
 
 $(TOP)/cts.key: $(TOP)/3_place.odb FORCE
-	$(call key,$< flow/lsched_top/cts.tcl $(TOP_LATE) $(TOP_SDC),$(PNR_TOOL_VERSION))
+	$(call key,$< flow/cts.tcl flow/lsched_top/trees.tcl $(TOP_SETTINGS) $(TOP_LATE) $(TOP_SDC),$(PNR_TOOL_VERSION))
 
 $(TOP)/4_cts.odb: $(TOP)/cts.key
-	$(call pnr,$(TOP),cts,flow/lsched_top/cts.tcl,$(TOP_ENV) DB_IN=$(TOP)/3_place.odb DB_OUT=$@,$(TOP_UNLOADED))
+	$(call pnr,$(TOP),cts,flow/cts.tcl,$(TOP_ENV) LEVEL_SETTINGS=$(TOP_SETTINGS) DB_IN=$(TOP)/3_place.odb DB_OUT=$@,$(TOP_UNLOADED))
 
 $(TOP)/grt.key: $(TOP)/4_cts.odb FORCE
-	$(call key,$< flow/lsched_top/grt.tcl $(TOP_LATE) $(TOP_SDC),$(PNR_TOOL_VERSION))
+	$(call key,$< flow/grt.tcl $(TOP_SETTINGS) $(TOP_LATE) $(TOP_SDC),$(PNR_TOOL_VERSION))
 
 $(TOP)/5_1_grt.odb: $(TOP)/grt.key
-	$(call pnr,$(TOP),grt,flow/lsched_top/grt.tcl,$(TOP_ENV) DB_IN=$(TOP)/4_cts.odb DB_OUT=$@,$(TOP_UNLOADED))
+	$(call pnr,$(TOP),grt,flow/grt.tcl,$(TOP_ENV) LEVEL_SETTINGS=$(TOP_SETTINGS) DB_IN=$(TOP)/4_cts.odb DB_OUT=$@,$(TOP_UNLOADED))
 
 $(TOP)/route.key: $(TOP)/5_1_grt.odb FORCE
-	$(call key,$< flow/lsched_top/route.tcl $(TOP_LATE) $(TOP_SDC),$(PNR_TOOL_VERSION))
+	$(call key,$< flow/route.tcl $(TOP_SETTINGS) $(TOP_LATE) $(TOP_SDC),$(PNR_TOOL_VERSION))
 
 $(TOP)/5_2_route.odb: $(TOP)/route.key
-	$(call pnr,$(TOP),route,flow/lsched_top/route.tcl,$(TOP_ENV) DB_IN=$(TOP)/5_1_grt.odb DB_OUT=$@,$(TOP_UNLOADED))
+	$(call pnr,$(TOP),route,flow/route.tcl,$(TOP_ENV) LEVEL_SETTINGS=$(TOP_SETTINGS) DB_IN=$(TOP)/5_1_grt.odb DB_OUT=$@,$(TOP_UNLOADED))
 
 # Setup and hold repaired on the extracted routed wires; only the nets of changed cells are routed again.
 $(TOP)/eco.key: $(TOP)/5_2_route.odb FORCE
@@ -227,10 +231,10 @@ $(TOP)/5_3_eco.odb: $(TOP)/eco.key
 	$(call pnr,$(TOP),eco,flow/lsched_top/eco.tcl,$(TOP_ENV) DB_IN=$(TOP)/5_2_route.odb DB_OUT=$@,$(TOP_UNLOADED))
 
 $(TOP)/final.key: $(TOP)/5_3_eco.odb FORCE
-	$(call key,$< flow/lsched_top/final.tcl $(TOP_LATE) $(TOP_SDC),$(PNR_TOOL_VERSION))
+	$(call key,$< flow/final.tcl $(TOP_SETTINGS) $(TOP_LATE) $(TOP_SDC),$(PNR_TOOL_VERSION))
 
 $(TOP)/6_final.odb: $(TOP)/final.key
-	$(call pnr,$(TOP),final,flow/lsched_top/final.tcl,$(TOP_ENV) DB_IN=$(TOP)/5_3_eco.odb DB_OUT=$@,$(TOP_UNLOADED))
+	$(call pnr,$(TOP),final,flow/final.tcl,$(TOP_ENV) LEVEL_SETTINGS=$(TOP_SETTINGS) DB_IN=$(TOP)/5_3_eco.odb DB_OUT=$@,$(TOP_UNLOADED))
 
 # The partitions' own GDS goes in whole; the SRAMs stay black boxes.
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PORT)/6_final.gds flow/stream_gds.py
@@ -279,6 +283,8 @@ pictures: $(PORT)/6_final.odb $(TOP)/6_final.odb
 	env QT_QPA_PLATFORM=offscreen $(TOP_ENV) DEF_IN=$(TOP)/6_final.def PNG_OUT=$(CURDIR)/doc/images/lsched_top.png RESOLUTION=0.8 \
 	  openroad -exit -no_init flow/picture.tcl > $(TOP)/logs/picture.log 2>&1
 
-# OWN CHECKS AND PROTOCOL MODELS
+# OWN CHECKS, HAND-OFF, SWITCHING TEST AND PROTOCOL MODELS
 include scripts/checks.mk
+include scripts/handoff.mk
+include scripts/switch.mk
 include model/murphi/model.mk

@@ -699,6 +699,21 @@ and hclk has its own test mux at the top, so a partition sees scan_clk on both o
 and its two chains shift together. The partition's scan ports are on its top edge and are
 registered like every other port. A scan shift simulation runs every chain of both levels.
 
+In shift the two clock pins of a partition take scan_clk over separate paths: clk_core through the
+clock mux and the clk_core tree, rx_clk through its receiver mux and a chain of LVT buffers that
+brings it to the clk_core pin. The partition is timed with both pins arriving together. Each path
+is about 450 ps long at FF and 800 ps at SS, so 5% OCV alone takes 45 to 80 ps from every hold
+check between the receiver and core sides of a partition. We close this in three places:
+
+- The partition's hold repair keeps 50 ps more on paths between its receiver and core registers in
+  shift. This is a bound of the flow, not of sign-off.
+- The top's routed ECO trims each chain on the extracted wires, by swapping stages between LVT,
+  RVT and SLVT buffers of one footprint, so that the two pins arrive together at FF.
+- The top's routed ECO keeps 20 ps more hold on the camera inputs in shift, where flat timing
+  reads the partition's input registers below the top's reading through the timing view.
+
+Flat timing with every partition's netlist and parasitics checks the result in every mode.
+
 Protocol models
 ---------------
 

@@ -233,3 +233,29 @@ proc align_clock_output {inst_name pin buffer stage_delay lag} {
   }
   return [uplevel #0 $lag]
 }
+
+# SHIFT CROSSING MARGIN
+# The partition is timed in shift with scan_clk at both clock pins together. At the top the two pins
+# take it over separate trunks of 450 to 800 ps, whose 5% OCV alone takes 45 to 80 ps from every hold
+# check between the receiver and core sides (flat shift hold on the layouts of run 008). Hold repair
+# in shift keeps that much more on those paths alone; this bound is the flow's and not sign-off's.
+proc hold_margin_across_receiver {margin} {
+  set_mode r1
+  set receiver [all_registers -clock rx_clk -cells]
+  set core [all_registers -clock clk_core -cells]
+  set_mode shift
+  set_min_delay $margin -from $receiver -to $core
+  set_min_delay $margin -from $core -to $receiver
+  set_mode r1
+  puts [format "clock: hold in shift keeps %.1f ps more between %d receiver and %d core registers" \
+    $margin [llength $receiver] [llength $core]]
+}
+
+# Hold repair in shift keeps the given margin more on paths from the given inputs; a bound of the
+# flow's, not of sign-off's.
+proc hold_margin_from_inputs {ports margin} {
+  set_mode shift
+  set_min_delay $margin -from [get_ports $ports]
+  set_mode r1
+  puts [format "clock: hold in shift keeps %.1f ps more from %d inputs" $margin [llength [get_ports $ports]]]
+}

@@ -1,14 +1,17 @@
 source flow/setup.tcl
 source flow/scenes.tcl
 source flow/checks.tcl
+source $::env(PNR_HOOKS)
+source $::env(LEVEL_SETTINGS)
 set modes {r1 shift}
 set corners {SS FF}
 set ::clock_tree_built 1
 read_corner_libs $corners
 read_db $::env(DB_IN)
 define_mode_scenes $modes $corners
-read_mode_constraints lsched_port $modes
+read_mode_constraints $level $modes
 source $platform/setRC.tcl
+final_setup
 
 # FILL
 # Every gap in the rows gets a filler, so that the wells and rails run through.
@@ -19,8 +22,12 @@ check_supplies
 
 # CHECKS
 set report_dir [file dirname $::env(DB_OUT)]
-set violations [detailed_route -check_only -output_drc $report_dir/final_drc.rpt]
+detailed_route -check_only -output_drc $report_dir/final_drc.rpt
+set violations [routing_violations $report_dir/final_drc.rpt]
 puts "final: $violations routing violations"
+if {$violations != 0} {
+  error "final: the routed layout breaks the rules in $violations places ($report_dir/final_drc.rpt)"
+}
 check_antennas
 
 # OUTPUTS

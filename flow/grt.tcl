@@ -1,28 +1,27 @@
 source flow/setup.tcl
 source flow/scenes.tcl
-source flow/lsched_top/channel.tcl
-source $::env(PNR_HOOKS)
 source flow/checks.tcl
+source flow/clock.tcl
+source $::env(PNR_HOOKS)
+source $::env(LEVEL_SETTINGS)
 set modes {r1 shift}
 set corners {SS FF}
 set ::clock_tree_built 1
 read_corner_libs $corners
 read_db $::env(DB_IN)
 define_mode_scenes $modes $corners
-read_mode_constraints lsched_top $modes
+read_mode_constraints $level $modes
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $flow_dont_use
-skip_noise_repair
-route_nets_on_layers [channel_nets] $channel_layers
+routing_setup
 
 # GLOBAL ROUTE
-# M1 to M7, clock trunks on M5 to M7; M2 and M3 lose a share to the rails, the cell pins and the vias
-# down to them.
-set_routing_layers -signal M2-M7 -clock M5-M7
+# M2 and M3 lose a share to the rails, the cell pins and the vias down to them.
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M7 0.2
+set_global_routing_layer_adjustment $upper_layers 0.2
 set report_dir [file dirname $::env(DB_OUT)]
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 
@@ -31,12 +30,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+repair_setup
 repair_design
 repair_timing -setup -skip_pin_swap
-# The routed layout of the receiver-chain trial read hold on a camera input in shift 22 ps below this
-# step's estimate (+15.1 ps here, -6.9 ps routed), where the reference is the clk_core registers'
-# mean arrival; the margin covers that.
-repair_timing -hold -hold_margin 30 -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_incremental.rpt
 global_connect

@@ -1,29 +1,3 @@
-source flow/setup.tcl
-source flow/scenes.tcl
-source flow/clock.tcl
-source flow/ports.tcl
-source flow/checks.tcl
-source flow/lsched_top/channel.tcl
-source $::env(PNR_HOOKS)
-set corners {SS FF}
-set ::clock_tree_built 0
-read_corner_libs $corners
-read_db $::env(DB_IN)
-define_mode_scenes r1 $corners
-read_mode_constraints lsched_top r1
-source $platform/setRC.tcl
-set_dont_use $flow_dont_use
-skip_noise_repair
-route_nets_on_layers [channel_nets] $channel_layers
-
-# CLOCK WIRES
-# Trunks route on M5 to M7, and every clock net is estimated as an M5 wire.
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_wire_rc -clock -layer M5
-
-# SRAM CLOCKS
-set sram_pins [detach_clock_pins [macros_of_masters {fakeram7_256x256 fakeram7_64x256}] clk]
-
 # TREES
 # The tree is built in r1 alone. There clk_core is generated from clk_a through the mux, and the tree
 # builder would grow one tree from the clk_a port across the mux. A clock of the same name on the mux
@@ -35,7 +9,7 @@ create_clock -name clk_core -period 943.0 [get_pins u_clock_mux.u_scan_mux.u_mux
 set clock_buffer BUFx12f_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -max_slew 50 -max_skew 40 -apply_ndr none
-attach_clock_pins_buffered $sram_pins $clock_buffer
+attach_clock_pins_buffered $macro_pins $clock_buffer
 
 # FORWARDED CLOCK
 # m_axis_aclk leaves from the root of the clk_core tree through a buffer of its own, so that the
@@ -83,17 +57,18 @@ report_clock_skew
 
 # RECEIVER CLOCKS
 # In shift each partition's rx_clk pin takes scan_clk from its receiver mux on the bottom edge, several
-# hundred ps before the clk_core trunk brings it to the partition's clk_core pin, and every path from
-# the receiver side to the core side inside the partition would miss hold. A chain behind each
-# receiver mux brings the rx_clk pin to the clk_core pin less the difference of the partition's own
-# trees (rx_clk is about 40 ps longer). rx_clk is asynchronous to every other clock in r1 and r2, and
-# the camera budgets count from the pin.
-set ::tree_difference 40.0
+# hundred ps before the clk_core trunk brings it to the partition's clk_core pin. The partition is
+# timed with both pins arriving together, so a chain behind each receiver mux brings the rx_clk pin to
+# the clk_core pin. The chain is aimed 70 ps early on placement estimates, because routed and
+# extracted the rx_clk pins of the earlier layout came 60 to 75 ps later against their clk_core pins
+# than so estimated; the routed ECO stage trims each chain from the extracted arrivals. rx_clk is
+# asynchronous to every other clock in r1 and r2, and the camera budgets count from the pin.
+set ::routing_allowance 70.0
 detailed_placement
 estimate_parasitics -placement
 proc receiver_lag {camera} {
   expr {[mean_arrival [get_pins u_port$camera/clk_core] shift_SS] -
-        [mean_arrival [get_pins u_port$camera/rx_clk] shift_SS] - $::tree_difference}
+        [mean_arrival [get_pins u_port$camera/rx_clk] shift_SS] - $::routing_allowance}
 }
 foreach camera {0 1 2 3 4 5 6 7} {
   puts [format "clock: rx_clk of u_port%d leads its clk_core by %.1f ps in shift" $camera [receiver_lag $camera]]
@@ -101,23 +76,5 @@ foreach camera {0 1 2 3 4 5 6 7} {
   puts [format "clock: after the chain rx_clk of u_port%d leads by %.1f ps in shift" $camera $lag]
 }
 
-# REPAIR
+# LEGALIZED CHAINS
 detailed_placement
-set hold_margin 10
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
-detailed_placement
-global_connect
-check_placement -verbose
-check_supplies
-
-# RESULTS
-estimate_parasitics -placement
-check_setup -verbose
-report_clock_latency
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_design_area
-write_db $::env(DB_OUT)
