@@ -81,7 +81,8 @@ of the unused source is held off by case analysis on its ICG enable
 (``u_clock_mux.u_gate_b.u_icg/ENA`` in r1, ``u_gate_a`` in r2), so that no second clock reaches the
 OR and the tree builder sees one clock on the mux output. In r1 and r2 ``test_mode``, ``scan_en``
 and, at the top, ``scan_clk`` are held at 0. In shift ``test_mode`` and ``scan_en`` are 1 and
-``scan_clk`` is the only clock; every port is then timed on it at half its period.
+``scan_clk`` is the only clock, and every port is timed on it at half its period. The paths that
+these settings hide are listed with the other exceptions under Timing exceptions below.
 
 Interfaces of the top
 ---------------------
@@ -159,9 +160,11 @@ Asynchronous inputs and crossings
 ---------------------------------
 
 ``clk_sel``, ``core_rst_n`` (at the top), ``hresetn`` and ``rx_rst_n`` enter synchronizers only.
-Each has an input delay of 0 on the clock that samples it, a ``set_max_delay
--ignore_clock_latency`` from the port of one clk_core period of the mode (943 or 1,250 ps; 943 ps
-in shift) and no hold check. Paths between unrelated clocks get the same bound and no hold check:
+``clk_sel`` is sampled on clk_a and on clk_b, ``core_rst_n`` on clk_core and by the AHB slave on
+hclk, and the partition's ``rx_rst_n`` on rx_clk and on clk_core. Each input has an input delay of
+0 on one clock that samples it, a ``set_max_delay -ignore_clock_latency`` from the port of one
+clk_core period of the mode (943 ps in r1 and shift, 1,250 ps in r2) and no hold check. Paths
+between unrelated clocks get the same bound and no hold check:
 
 .. list-table::
    :header-rows: 1
@@ -180,9 +183,286 @@ in shift) and no hold check. Paths between unrelated clocks get the same bound a
      - clk_a and clk_b both ways, hclk and clk_core both ways
 
 In r1 clk_core comes from clk_a, so the paths from the clk_a select flops into clk_core are
-ordinary synchronous paths; in r2 the same holds for clk_b. No clock groups are used, since they
-would remove the bounds. The SRAM views are typical only, so the SRAM cells get 10% derates early
-and late on top of the 5% on every cell and net.
+ordinary synchronous paths. In r2 the same holds for clk_b. No clock groups are used, since they
+would remove the bounds. The flat timing check reads the partitions' netlists under the top, so it
+adds each partition's rx_clk and clk_core bounds for its camera. The SRAM views are typical only,
+so the SRAM cells get 10% derates early and late on top of the 5% on every cell and net.
+
+Timing exceptions
+-----------------
+
+The table lists every exception of both levels, from the mode and common SDC files and from the
+flat timing check. The layout scripts add only bounds of their own for repair, which sign-off
+never reads. Hold repair in shift keeps a margin (``set_min_delay``) between the partition's
+receiver and core registers and from chosen inputs, which only tightens hold, and some repair
+steps take the case analysis off ``scan_en`` and ``test_mode`` and set it again afterwards, which
+times more paths, not fewer. The clock that the top's tree step puts on the mux output is replaced
+when the SDC is read again after the tree.
+
+An exception lies inside one clock when its paths launch and capture on the same clock in that
+mode. It then hides paths that the timer would otherwise check, so each such row names the proof
+or assertion of the fact that it rests on. A case analysis rests on the value that it sets, and
+the timer works out from the netlist itself which paths that value blocks. The rows between
+unrelated clocks rest on the synchronizers, whose structure sign-off's crossing check judges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - level
+     - from
+     - to
+     - kind
+     - reason
+     - inside one clock, covered by
+   * - r1, r2
+     - partition
+     - ``test_mode``
+     - the clock-gate test enables and the reset ORs behind it
+     - case analysis 0
+     - the functional modes run with the test enables off
+     - no, since no clock launches from the port
+   * - r1, r2
+     - partition
+     - ``scan_en``
+     - SE and SI of every scan flop, so the chains and the paths from ``scan_in[0]`` and
+       ``scan_in[1]``
+     - case analysis 0
+     - scan shift is off in the functional modes
+     - yes (rx_clk, clk_core). ``scan_off_receiver`` and ``scan_off_core`` hold the mode, and the
+       equivalence proof of the placed partition with ``scan_en`` at 0 holds the netlist
+   * - r1, r2
+     - partition
+     - ``rx_rst_n``
+     - first stages of ``u_rx_pin_reset`` (rx_clk) and ``u_core_rx_reset`` (clk_core)
+     - max delay of one core period without clock latency, no hold
+     - the receiver reset enters its own synchronizers
+     - yes for ``u_rx_pin_reset`` (rx_clk), by ``async_inputs``
+   * - r1, r2
+     - partition
+     - rx_clk, clk_core
+     - clk_core, rx_clk
+     - max delay of one core period without clock latency, no hold
+     - the FIFO pointers, the histogram swap count, the settings handshake and the core reset
+       cross through synchronizers
+     - no
+   * - shift
+     - partition
+     - ``test_mode``
+     - the clock-gate enables and the reset synchronizer outputs
+     - case analysis 1
+     - the clock gates are held open by their test enable
+     - yes (scan_clk), by the scan flush
+   * - shift
+     - partition
+     - ``scan_en``
+     - D of every scan flop
+     - case analysis 1
+     - every scan flop takes SI
+     - yes (scan_clk), by the scan flush
+   * - shift
+     - partition
+     - ``rx_rst_n``
+     - first stages of both receiver reset synchronizers
+     - max delay of 943 ps without clock latency, no hold
+     - as in r1
+     - yes (scan_clk), by ``async_inputs``
+   * - r1, r2
+     - top
+     - ``test_mode``
+     - the scan_clk legs of the test muxes, the clock-gate test enables and the reset ORs
+     - case analysis 0
+     - every test mux passes its functional clock and the test enables are off
+     - no, since no clock launches from the port and scan_clk is no clock in these modes
+   * - r1, r2
+     - top
+     - ``scan_en``
+     - SE and SI of the top's scan flops (chains 16 to 19) and the partitions' scan pins
+     - case analysis 0
+     - the scan flops take their functional data
+     - yes (clk_core, hclk, clk_a, clk_b). The five ``scan_off_*`` assertions hold the mode, and
+       sign-off's rtl check, which proves the final netlist with ``scan_en`` at 0 equal to the
+       RTL, holds the netlist
+   * - r1, r2
+     - top
+     - ``scan_clk``
+     - the test muxes
+     - case analysis 0
+     - the tester holds scan_clk low
+     - no, since scan_clk is no clock in these modes (see the notes below)
+   * - r1
+     - top
+     - ``u_clock_mux.u_gate_b.u_icg/ENA``
+     - clk_b through its gate into the OR, and the gate's enable check
+     - case analysis 0
+     - clk_core carries the selected source alone
+     - yes (clk_b), by ``idle_gate_off``, task r1. The same enable check is timed in r2 on the
+       same clk_b
+   * - r2
+     - top
+     - ``u_clock_mux.u_gate_a.u_icg/ENA``
+     - clk_a through its gate into the OR, and the gate's enable check
+     - case analysis 0
+     - as in r1
+     - yes (clk_a), by ``idle_gate_off``, task r2. The enable check is timed in r1
+   * - r1, r2
+     - top
+     - ``scan_in*``
+     - every endpoint
+     - false path, setup
+     - scan_en is 0, so no flop takes SI
+     - yes (the clock of each chain), as for ``scan_en``
+   * - r1, r2
+     - top
+     - every startpoint
+     - ``scan_out*``
+     - false path, setup
+     - no scan output is read
+     - yes (the clock of each chain). The ``scan_off_*`` assertions hold scan_en low, and the
+       rest is a rule of the interface (see the notes below)
+   * - r1, r2
+     - top
+     - ``clk_sel``
+     - first stages of ``u_clock_mux.u_select_a_sync`` (clk_a) and ``u_select_b_sync`` (clk_b)
+     - max delay of one core period without clock latency, no hold
+     - the clock select enters the select synchronizers only
+     - yes for the clk_a stage, by ``async_inputs``
+   * - r1, r2
+     - top
+     - ``core_rst_n``
+     - first stages of ``u_core_reset_sync`` (clk_core) and ``u_ahb.u_core_reset_sync`` (hclk)
+     - max delay of one core period without clock latency, no hold
+     - the core reset enters synchronizers only
+     - yes for the clk_core stage, by ``async_inputs``
+   * - r1, r2
+     - top
+     - ``hresetn``
+     - first stage of ``u_ahb_reset_sync`` (hclk)
+     - max delay of one core period without clock latency, no hold
+     - the AHB reset enters its synchronizer only
+     - yes (hclk), by ``async_inputs``
+   * - r1, r2
+     - top
+     - ``rx_rst_n0`` to ``rx_rst_n7``
+     - the partitions' ``rx_rst_n`` pins, behind which stand both receiver reset synchronizers
+     - max delay of one core period without clock latency, no hold
+     - each receiver reset goes straight to its partition
+     - yes (rx_clk0 to rx_clk7), by ``async_inputs``
+   * - r1
+     - top
+     - clk_a, clk_b, hclk, clk_core
+     - clk_b, clk_a, clk_core, hclk
+     - max delay of one core period without clock latency, no hold
+     - the select flops, the AHB handshake and the status bit cross through synchronizers
+     - no
+   * - r2
+     - top
+     - clk_a, clk_b, hclk, clk_core
+     - clk_b, clk_a, clk_core, hclk
+     - max delay of one core period without clock latency, no hold
+     - as in r1
+     - no
+   * - shift
+     - top
+     - ``test_mode``
+     - the functional legs of the test muxes, the clock-gate enables and the reset synchronizer
+       outputs
+     - case analysis 1
+     - every clock mux passes scan_clk and the clock gates are held open
+     - yes (scan_clk), by the scan flush
+   * - shift
+     - top
+     - ``scan_en``
+     - D of every scan flop
+     - case analysis 1
+     - every scan flop takes SI
+     - yes (scan_clk), by the scan flush
+   * - shift
+     - top
+     - ``clk_sel``, ``core_rst_n``, ``hresetn``, ``rx_rst_n0`` to ``rx_rst_n7``
+     - first stages of their synchronizers
+     - max delay of 943 ps without clock latency, no hold
+     - asynchronous inputs enter synchronizers only
+     - yes (scan_clk), by ``async_inputs``
+   * - r1, r2
+     - flat top
+     - rx_clk0 to rx_clk7, clk_core
+     - clk_core, rx_clk0 to rx_clk7
+     - max delay of one core period without clock latency, no hold
+     - the partition's own crossing bounds, which the top's SDC does not see through the timing
+       views
+     - no
+
+Proofs and assertions
+^^^^^^^^^^^^^^^^^^^^^
+
+Each new proof or assertion was seen to fail on a bad input made by a generator in
+``tests/cases`` before it was taken as passing on the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name, file
+     - what it shows
+     - passing run
+     - bad input and its result
+   * - ``scan_off_core``, ``scan_off_ahb``, ``scan_off_select_a``, ``scan_off_select_b``,
+       ``scan_off_receiver``, in ``tb/lsched_tb_exceptions.sv``, which the bench instantiates
+     - with test_mode low, scan_en is low at every edge of clk_core, hclk, clk_a, clk_b and each
+       rx_clk, the clocks of all 20 chains
+     - sign-off's design and bench checks with the checker instantiated, at both levels. Both
+       pass, the bench with 14 and 24 items, 960 line cycles and a line gap of 0 as without the
+       checker, and every run prints the same lines as without it. The simulator's workload run
+       passes with it too
+     - ``scan_en_bad.py`` raises scan_en for 20 ns after power-on. The bench's own checks still
+       pass, and the checker fails the run in the simulator (87 failures of all five assertions)
+       and in sign-off's bench
+   * - ``first_stage_settled``, ``second_stage_settled``, ``idle_gate_off``, in
+       ``tests/formal/clock_mux_idle``, bound into ``top_clock_mux``
+     - from any start state, with test_mode low and clk_sel held, the idle source's gate enable is
+       low from the third edge of that source on
+     - both tasks proved by k-induction
+     - ``clock_mux_bad.py`` inverts clk_sel at both enable flops, and ``idle_gate_off`` fails in
+       the base case of both tasks
+   * - ``async_inputs``, ``tests/formal/async_inputs/async_inputs.tcl``
+     - in the flattened RTL of both levels, each asynchronous input reaches no flop, latch, SRAM or
+       output but the first stages of its synchronizers, and reaches each of them, and each first
+       stage feeds its second stage alone
+     - passed at both levels, for the partition's one input and the top's eleven
+     - ``async_input_bad.py`` also feeds the raw rx_rst_n into the receiver reset. The proof
+       finds 3,535 more endpoints in the partition and in each of the top's eight ports
+   * - the scan flush (``scripts/scan_bench.py``)
+     - with test_mode and scan_en at 1, a pattern shifts through every chain of the final
+       netlists, which needs every clock gate open, no register in reset and every flop on SI
+     - both levels, 2 and 20 chains, in the own checks of run 008
+     - a netlist with one SE pin tied low fails (existing refusal)
+   * - the equivalence proof of the placed partition
+     - the netlist with scan_en at 0 equals the RTL, which reads no scan input
+     - equivalent in its last run here, and run by CI
+     - not part of this work
+   * - sign-off's rtl check
+     - the same for the final netlist of either level
+     - passed in the whole sign-off of run 008 at both levels
+     - sign-off's own
+
+Sign-off's design check refuses a bind in the bench, so the bench instantiates the checker with
+its own clocks and test controls, which changes nothing that the bench checks or prints. The runs
+above used a copy of the bench with that one instance added. The checker joins sign-off's bench
+once the bench has the instance and both design descriptions list the checker's file.
+
+Notes on the reasons
+^^^^^^^^^^^^^^^^^^^^
+
+- The reason of the top's case analysis on ``scan_clk`` says that the tester holds it low. The
+  bench runs scan_clk in r1 in its border and registers tests, and the design still passes,
+  because with test_mode low every test mux blocks scan_clk at whatever level. The case analysis
+  hides nothing that the one on ``test_mode`` does not, and its reason should say so. The SDC is
+  left as it is while the layout is rebuilt from it.
+- The false path to ``scan_out*`` also rests on nothing outside sampling the scan outputs in r1
+  and r2. The interface note times them on scan_clk alone, and no check of ours can see the
+  outside.
+- In shift the case analysis on ``scan_en`` hides every D pin, so no mode times a capture cycle on
+  scan_clk. That is the hold that the flat timing check misses in shift, among the open items.
 
 Floorplan sizes
 ---------------

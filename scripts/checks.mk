@@ -18,28 +18,43 @@ $(TOP)/6_final.v $(TOP)/6_final.def $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
 KIT_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 SRAM_MODELS := $(sort $(wildcard macros/*.sv))
 
-.PHONY: checks check-clocks check-flat-timing check-vt check-floorplan check-scan check-reset-x \
+.PHONY: checks check-clocks check-flat-timing check-vt check-floorplan check-scan check-reset-x check-exceptions \
 	checks-refuse check-clocks-refuses check-flat-timing-refuses check-vt-refuses check-floorplan-refuses \
-	check-scan-refuses check-reset-x-refuses signoff
+	check-scan-refuses check-reset-x-refuses check-routing-count-refuses check-exceptions-refuses signoff
 
-checks: check-clocks check-flat-timing check-vt check-floorplan check-scan check-reset-x
+checks: check-clocks check-flat-timing check-vt check-floorplan check-scan check-reset-x check-exceptions
 
 # FLAT TIMING AND CLOCKS
 # One run a mode and corner, with every partition's netlist and parasitics under the top.
 FLAT_CLOCK_RUNS := r1_SS r1_FF r1_TT r2_SS r2_FF r2_TT
 FLAT_TIMING_RUNS := r1_SS r1_FF r2_SS r2_FF shift_SS shift_FF
 
+# Each mode's constraints as the top alone holds them at one corner, with the partitions' timing
+# views, written out whole: flat timing reads these, so that its port budgets count from the same
+# reference registers as the top's own timing and sign-off.
+FLAT_SDC_STA = sta -no_init -threads $(CHECK_THREADS) -exit
+view_of = $(if $(filter SS,$1),slow,$(if $(filter FF,$1),fast,typical))
+
+$(CHECKS)/flat/sdc/%.sdc: $(TOP_FINAL).v $(TOP_SPEF) $(PORT_VIEWS) flow/handoff_sdc.tcl \
+    $(wildcard constraints/lsched_top.*.sdc) constraints/derates.sdc
+	@mkdir -p $(@D)
+	env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=lsched_top CORNER=$(word 2,$(subst _, ,$*)) NETLIST=$(TOP_FINAL).v SPEF=$(TOP_SPEF) \
+	  MACRO_LIBS="$(TOP_SRAM_LIBS) $(PORT)/lsched_port_$(call view_of,$(word 2,$(subst _, ,$*))).lib" \
+	  SDC_FILE=constraints/lsched_top.$(word 1,$(subst _, ,$*)).sdc SDC_OUT=$@ REPORT=$(basename $@).slack.txt \
+	  $(FLAT_SDC_STA) flow/handoff_sdc.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+
+.PRECIOUS: $(CHECKS)/flat/sdc/%.sdc
+
 # $(call flat_run,REPORT,MODE,CORNER,PORT_SPEF)
 define flat_run
 	@mkdir -p $(dir $1)
 	rm -f $1
 	env PLATFORM_DIR=$(PLATFORM_DIR) MODE=$2 CORNER=$3 TOP_NETLIST=$(TOP_FINAL).v PORT_NETLIST=$(PORT_FINAL).v \
-	  TOP_SPEF=$(TOP_SPEF) PORT_SPEF=$4 REPORT=$1 \
+	  TOP_SPEF=$(TOP_SPEF) PORT_SPEF=$4 TOP_SDC=$(CHECKS)/flat/sdc/$2_$3.sdc REPORT=$1 \
 	  $(FLAT_STA) scripts/flat_timing.tcl > $(basename $1).log 2>&1 || { tail -20 $(basename $1).log; exit 1; }
 endef
 
-$(CHECKS)/flat/%.txt: $(PORT_FINAL).v $(TOP_FINAL).v $(PORT_SPEF) $(TOP_SPEF) scripts/flat_timing.tcl \
-    $(wildcard constraints/lsched_top.*.sdc) constraints/derates.sdc
+$(CHECKS)/flat/%.txt: $(CHECKS)/flat/sdc/%.sdc $(PORT_FINAL).v $(TOP_FINAL).v $(PORT_SPEF) $(TOP_SPEF) scripts/flat_timing.tcl
 	$(call flat_run,$@,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(PORT_SPEF))
 
 check-clocks: $(FLAT_CLOCK_RUNS:%=$(CHECKS)/flat/%.txt)
@@ -107,17 +122,42 @@ endef
 check-reset-x:
 	$(call reset_x_run,$(CHECKS)/reset_x,$(RESET_X_FILES))
 
+# TIMING EXCEPTIONS
+# The properties that the exceptions inside one clock rest on: the idle source's gate is off, and each
+# asynchronous input reaches only the first stages of its synchronizers.
+check-exceptions:
+	@mkdir -p $(CHECKS)/formal
+	sby -f --prefix $(CHECKS)/formal/clock_mux_idle tests/formal/clock_mux_idle/clock_mux_idle.sby
+	env WORK_DIR=$(CHECKS)/formal/async_inputs yosys -q -c tests/formal/async_inputs/async_inputs.tcl
+
+check-exceptions-refuses:
+	python3 -B tests/cases/clock_mux_bad.py $(CHECKS)/bad/clock_mux
+	if sby -f --prefix $(CHECKS)/bad/clock_mux/run $(CHECKS)/bad/clock_mux/clock_mux_idle.sby > $(CHECKS)/bad/clock_mux.log 2>&1; then \
+	  echo "the clock mux proof passed a mux with clk_sel inverted"; exit 1; fi
+	grep -m 2 "Assert failed.*idle_gate_off" $(CHECKS)/bad/clock_mux.log
+	python3 -B tests/cases/async_input_bad.py $(CHECKS)/bad/async_rtl
+	if env RTL_ROOT=$(CHECKS)/bad/async_rtl WORK_DIR=$(CHECKS)/bad/async_work yosys -q -c tests/formal/async_inputs/async_inputs.tcl > $(CHECKS)/bad/async_inputs.log 2>&1; then \
+	  echo "the asynchronous input proof passed a raw reset into the receiver"; exit 1; fi
+	grep -m 2 "ASYNC MISS" $(CHECKS)/bad/async_inputs.log
+	python3 -B tests/cases/scan_en_bad.py $(CHECKS)/bad/scan_en
+	printf '%s\n' $(foreach model,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(SRAM_MODELS),$(CHECK_SIM_LIBRARY) $(model)) \
+	  $(sort $(PORT_RTL) $(TOP_RTL)) model/lsched_model_pkg.sv tb/lsched_tb_pkg.sv tb/lsched_tb_ahb.sv tb/lsched_tb_camera.sv \
+	  tb/lsched_tb_sink.sv tb/lsched_tb_exceptions.sv $(CHECKS)/bad/scan_en/lsched_tb.sv > $(CHECKS)/bad/scan_en/files.f
+	if $(call CHECK_SIM_RUN,$(CHECKS)/bad/scan_en/files.f,lsched_tb) +test=workload +period_ns=0.943 > $(CHECKS)/bad/scan_en/run.log 2>&1; then \
+	  echo "the bench passed scan_en high in r1"; exit 1; fi
+	grep -m 3 "EXCEPTION scan_off" $(CHECKS)/bad/scan_en/run.log
+
 # REFUSALS
 # Each check must fail on a bad input made from the good one by a generator in tests/cases.
 checks-refuse: check-clocks-refuses check-flat-timing-refuses check-vt-refuses check-floorplan-refuses \
-	check-scan-refuses check-reset-x-refuses
+	check-scan-refuses check-reset-x-refuses check-routing-count-refuses check-exceptions-refuses
 
 # The partition's parasitics with every capacitance eight times its extracted value.
 $(CHECKS)/bad/heavy.spef: $(PORT_SPEF) tests/cases/heavy_spef.py
 	@mkdir -p $(@D)
 	python3 -B tests/cases/heavy_spef.py $< $@
 
-$(CHECKS)/bad/flat/%.txt: $(CHECKS)/bad/heavy.spef $(PORT_FINAL).v $(TOP_FINAL).v $(TOP_SPEF) scripts/flat_timing.tcl
+$(CHECKS)/bad/flat/%.txt: $(CHECKS)/flat/sdc/%.sdc $(CHECKS)/bad/heavy.spef $(PORT_FINAL).v $(TOP_FINAL).v $(TOP_SPEF) scripts/flat_timing.tcl
 	$(call flat_run,$@,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(CHECKS)/bad/heavy.spef)
 
 check-clocks-refuses: $(CHECKS)/bad/flat/r1_SS.txt $(FLAT_CLOCK_RUNS:%=$(CHECKS)/flat/%.txt) tests/cases/clock_slew_limit.sdc
@@ -167,6 +207,18 @@ check-scan-refuses: $(CHECKS)/cells/asap7_cells.v $(PORT_FINAL).v tests/cases/sc
 	fi
 	grep -E "^SCAN chain [0-9]+: (the pattern|netlist)" $(CHECKS)/bad/check_scan.log
 
+# The final stage must fail on a routed partition with one cell mirrored under its wires, whose
+# router check leaves markers.
+check-routing-count-refuses: $(PORT)/5_3_eco.odb tests/cases/routing_violations_bad.tcl
+	@mkdir -p $(CHECKS)/bad/routing/logs
+	env $(PORT_ENV) DB_IN=$< DB_OUT=$(CHECKS)/bad/routing/mirrored.odb REPORT_OUT=$(CHECKS)/bad/routing/cut_drc.rpt \
+	  $(PNR) tests/cases/routing_violations_bad.tcl > $(CHECKS)/bad/routing/logs/generator.log 2>&1
+	if env $(PORT_ENV) LEVEL_SETTINGS=$(PORT_SETTINGS) DB_IN=$(CHECKS)/bad/routing/mirrored.odb \
+	    DB_OUT=$(CHECKS)/bad/routing/6_final.odb $(PNR) flow/final.tcl > $(CHECKS)/bad/routing/logs/final.log 2>&1; then \
+	  echo "the final stage passed a layout with routing violations"; exit 1; \
+	fi
+	grep -E "^final: [1-9][0-9]* routing violations" $(CHECKS)/bad/routing/logs/final.log
+
 .PHONY: check-scan-bad-netlist
 check-scan-bad-netlist:
 	$(call scan_run,$(CHECKS)/bad/scan,lsched_port,$(CHECKS)/bad/scan_bad.v,--netlist $(CHECKS)/bad/scan_bad.v)
@@ -190,11 +242,11 @@ signoff: $(PORT_FINAL).def $(PORT_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).gds
 	status=0; \
 	for level in lsched_port lsched_top; do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) > $(CHECKS)/signoff_$$level.log 2>&1 || status=1; \
-	  verdict=$$(tail -1 $(CHECKS)/signoff_$$level.log); \
-	  echo "$$level: $$verdict"; \
-	  [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
+	  verdict=$$(grep -E "^SIGNOFF (PASS|FAIL)" $(CHECKS)/signoff_$$level.log | tail -1); \
+	  echo "$$level: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "SIGNOFF PASS $$level:"*) ;; *) status=1 ;; esac; \
 	done; \
-	for check in check-clocks check-flat-timing check-vt check-floorplan check-scan check-reset-x; do \
+	for check in check-clocks check-flat-timing check-vt check-floorplan check-scan check-reset-x check-exceptions switch-test; do \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then \
 	    echo "$$check: pass"; \
 	  else \

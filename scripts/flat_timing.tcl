@@ -6,7 +6,7 @@ set partitions {u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7}
 
 # INPUTS
 # A missing netlist or parasitics file stops the run, so no report is written from a partial design.
-foreach name {TOP_NETLIST PORT_NETLIST TOP_SPEF PORT_SPEF} {
+foreach name {TOP_NETLIST PORT_NETLIST TOP_SPEF PORT_SPEF TOP_SDC} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     puts "flat_timing: $name is missing or unreadable"
     exit 1
@@ -46,8 +46,11 @@ foreach partition $partitions {
 }
 
 # CONSTRAINTS
+# The mode's constraints as the top alone holds them at this corner, written out whole, so that the
+# port budgets count from the same reference registers as in the top's own timing. Read here, the
+# mode file would take the mean clock arrival over every partition register instead.
 set ::clock_tree_built 1
-read_sdc constraints/lsched_top.$mode.sdc
+read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 # The top's SDC sees each partition through its timing view, so the partition's own exceptions are
