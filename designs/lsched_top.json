@@ -158,6 +158,7 @@
       "tb/lsched_tb_ahb.sv",
       "tb/lsched_tb_camera.sv",
       "tb/lsched_tb_sink.sv",
+      "tb/lsched_tb_exceptions.sv",
       "tb/lsched_tb.sv"
     ],
     "inc": [],

@@ -7,7 +7,7 @@ SWITCH_RTL_SECONDS ?= 600
 SWITCH_NETLIST_SECONDS ?= 2400
 
 SWITCH_BENCH := model/lsched_model_pkg.sv tb/lsched_tb_pkg.sv tb/lsched_tb_ahb.sv tb/lsched_tb_camera.sv \
-  tb/lsched_tb_sink.sv tb/lsched_tb.sv tb/lsched_tb_switch_check.sv tb/lsched_switch_tb.sv
+  tb/lsched_tb_sink.sv tb/lsched_tb_exceptions.sv tb/lsched_tb.sv tb/lsched_tb_switch_check.sv tb/lsched_switch_tb.sv
 SWITCH_KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 
 # The netlists are read as they stand in build/, so that this test never starts the flow.

@@ -138,6 +138,22 @@ module lsched_tb;
   assign rx_rst_n = rx_rst_seq_n & rx_rst_line_n;
   assign hready = hreadyout;
 
+  // The receiver clocks and resets, scan_clk and test_mode reach the partitions' clock gates. Each enters the design
+  // through an edge-triggered copy, so that Verilator evaluates a partition's gates only when its own inputs move,
+  // instead of on every event of the test and clock processes that write them.
+  logic [7:0] rx_clk_pin = '0;
+  logic [7:0] rx_rst_pin_n = '0;
+  logic scan_clk_pin = 0;
+  logic test_mode_pin = 0;
+
+  for (genvar k = 0; k < CAMERAS; k++) begin : g_pin
+    always @(posedge rx_clk[k] or negedge rx_clk[k]) rx_clk_pin[k] = rx_clk[k];
+    always @(posedge rx_rst_n[k] or negedge rx_rst_n[k]) rx_rst_pin_n[k] = rx_rst_n[k];
+  end
+
+  always @(posedge scan_clk or negedge scan_clk) scan_clk_pin = scan_clk;
+  always @(posedge test_mode or negedge test_mode) test_mode_pin = test_mode;
+
   lsched_top dut (
     .cam0_data     (cam_data[0]),
     .cam1_data     (cam_data[1]),
@@ -163,22 +179,22 @@ module lsched_tb;
     .cam5_lv       (cam_lv[5]),
     .cam6_lv       (cam_lv[6]),
     .cam7_lv       (cam_lv[7]),
-    .rx_clk0       (rx_clk[0]),
-    .rx_clk1       (rx_clk[1]),
-    .rx_clk2       (rx_clk[2]),
-    .rx_clk3       (rx_clk[3]),
-    .rx_clk4       (rx_clk[4]),
-    .rx_clk5       (rx_clk[5]),
-    .rx_clk6       (rx_clk[6]),
-    .rx_clk7       (rx_clk[7]),
-    .rx_rst_n0     (rx_rst_n[0]),
-    .rx_rst_n1     (rx_rst_n[1]),
-    .rx_rst_n2     (rx_rst_n[2]),
-    .rx_rst_n3     (rx_rst_n[3]),
-    .rx_rst_n4     (rx_rst_n[4]),
-    .rx_rst_n5     (rx_rst_n[5]),
-    .rx_rst_n6     (rx_rst_n[6]),
-    .rx_rst_n7     (rx_rst_n[7]),
+    .rx_clk0       (rx_clk_pin[0]),
+    .rx_clk1       (rx_clk_pin[1]),
+    .rx_clk2       (rx_clk_pin[2]),
+    .rx_clk3       (rx_clk_pin[3]),
+    .rx_clk4       (rx_clk_pin[4]),
+    .rx_clk5       (rx_clk_pin[5]),
+    .rx_clk6       (rx_clk_pin[6]),
+    .rx_clk7       (rx_clk_pin[7]),
+    .rx_rst_n0     (rx_rst_pin_n[0]),
+    .rx_rst_n1     (rx_rst_pin_n[1]),
+    .rx_rst_n2     (rx_rst_pin_n[2]),
+    .rx_rst_n3     (rx_rst_pin_n[3]),
+    .rx_rst_n4     (rx_rst_pin_n[4]),
+    .rx_rst_n5     (rx_rst_pin_n[5]),
+    .rx_rst_n6     (rx_rst_pin_n[6]),
+    .rx_rst_n7     (rx_rst_pin_n[7]),
     .m_axis_aclk   (m_axis_aclk),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
@@ -202,9 +218,9 @@ module lsched_tb;
     .clk_b         (clk_b),
     .clk_sel       (clk_sel),
     .core_rst_n    (core_rst_n),
-    .scan_clk      (scan_clk),
+    .scan_clk      (scan_clk_pin),
     .scan_en       (scan_en),
-    .test_mode     (test_mode),
+    .test_mode     (test_mode_pin),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
@@ -1553,5 +1569,16 @@ module lsched_tb;
     end
     $finish;
   end
+
+  // TIMING EXCEPTION ASSERTIONS
+  lsched_tb_exceptions u_exceptions (
+    .clk_a       (clk_a),
+    .clk_b       (clk_b),
+    .hclk        (hclk),
+    .rx_clk      (rx_clk),
+    .m_axis_aclk (m_axis_aclk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en)
+  );
 
 endmodule
