@@ -278,9 +278,9 @@ check-layout-refuses: $(PORT)/3_place.odb
 # The routed levels, drawn by OpenROAD from their final DEF.
 pictures: $(PORT)/6_final.odb $(TOP)/6_final.odb
 	mkdir -p doc/images
-	env QT_QPA_PLATFORM=offscreen $(PORT_ENV) DEF_IN=$(PORT)/6_final.def PNG_OUT=$(CURDIR)/doc/images/lsched_port.png RESOLUTION=0.25 \
+	env QT_QPA_PLATFORM=offscreen $(PORT_ENV) DEF_IN=$(PORT)/6_final.def PNG_OUT=$(CURDIR)/doc/images/lsched_port.png RESOLUTION=0.3 \
 	  openroad -exit -no_init flow/picture.tcl > $(PORT)/logs/picture.log 2>&1
-	env QT_QPA_PLATFORM=offscreen $(TOP_ENV) DEF_IN=$(TOP)/6_final.def PNG_OUT=$(CURDIR)/doc/images/lsched_top.png RESOLUTION=0.8 \
+	env QT_QPA_PLATFORM=offscreen $(TOP_ENV) DEF_IN=$(TOP)/6_final.def PNG_OUT=$(CURDIR)/doc/images/lsched_top.png RESOLUTION=0.6 \
 	  openroad -exit -no_init flow/picture.tcl > $(TOP)/logs/picture.log 2>&1
 
 # OWN CHECKS, HAND-OFF, SWITCHING TEST AND PROTOCOL MODELS
