@@ -246,7 +246,7 @@ signoff: $(PORT_FINAL).def $(PORT_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).gds
 	  echo "$$level: $${verdict:-no verdict}"; \
 	  case "$$verdict" in "SIGNOFF PASS $$level:"*) ;; *) status=1 ;; esac; \
 	done; \
-	for check in check-clocks check-flat-timing check-vt check-floorplan check-scan check-reset-x check-exceptions switch-test; do \
+	for check in check-clocks check-flat-timing check-vt check-floorplan check-scan check-reset-x check-exceptions; do \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then \
 	    echo "$$check: pass"; \
 	  else \

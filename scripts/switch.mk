@@ -1,8 +1,8 @@
 # SWITCHING TEST
-# The bench's switch test on the RTL and on the final netlists of both levels, at zero delay.
+# The bench's switch_workload test on the RTL and on the final netlists of both levels, at zero delay.
 SWITCH ?= $(BUILD)/switch
 SWITCH_THREADS ?= 3
-# Measured at 3 threads: about 6 s for the RTL and 7 minutes for the netlists.
+# Measured at 3 threads: about 8 s for the RTL and 19 minutes for the netlists.
 SWITCH_RTL_SECONDS ?= 600
 SWITCH_NETLIST_SECONDS ?= 2400
 
@@ -25,7 +25,7 @@ switch_files = $(foreach model,$(SWITCH_KIT_MODELS),$(CHECK_SIM_LIBRARY) $(model
   $(foreach model,$(SRAM_MODELS),$(CHECK_SIM_LIBRARY) $(model)) $(SWITCH_BENCH)
 
 # $(call switch_sim,FOLDER,TOP,SECONDS): the run alone, its log in FOLDER/run.log
-switch_sim = timeout $3 $(call CHECK_SIM_RUN,$1/files.f,$2) +test=switch > $1/run.log 2>&1
+switch_sim = timeout $3 $(call CHECK_SIM_RUN,$1/files.f,$2) +test=switch_workload > $1/run.log 2>&1
 
 # $(call switch_judge,LOG): passes only on a whole run, with the bench's verdict and the checker's, four
 # switches or more, both pulse records, every camera's rows and no error line

@@ -649,6 +649,79 @@ module lsched_tb;
       report_error("an m_axis_aclk phase is narrower than 471 ps");
   endtask
 
+  // The same four switches under the workload's traffic, one in each of lines 1 to 4 of every camera. Each falls while
+  // line valid is high on all eight cameras, so that a line is entering every port's FIFO, and later in the line at each
+  // switch.
+  task automatic test_switch_workload();
+    localparam int LINES = 5;
+    realtime start;
+    realtime line_start;
+    realtime into_line;
+    bit streaming;
+    power_on(0, '1, 1);
+    random_setups();
+    for (int k = 0; k < CAMERAS; k++) setups[k].deadline_offset = DEADLINE_DEFAULT + 256 * (7 - k);
+    setups[5].deadline_offset = setups[6].deadline_offset - 6;
+    setups[6].filter_bypass = setups[5].filter_bypass;
+    setups[6].defect_en = setups[5].defect_en;
+    setups[0].deadline_offset = setups[1].deadline_offset + 6;
+    setups[0].filter_bypass = setups[1].filter_bypass;
+    setups[0].defect_en = setups[1].defect_en;
+    apply_all_setups();
+    u_sink.check_order = 1;
+    u_sink.check_late = 1;
+    u_sink.measure = 1;
+    u_sink.restart_phases();
+
+    repeat (30) @(negedge rx_clk[0]);
+    start = $realtime + RX_PERIOD - 0.2;
+    for (int k = 0; k < CAMERAS; k++) void'(add_frame(k, start + (k < 2 ? RX_PERIOD : 0.0), LINES, LINE_PERIOD));
+    time_limit = start + LINES * LINE_PERIOD * RX_PERIOD + 25000.0;
+
+    // one switch in each of lines 1 to 4
+    for (int i = 0; i < 4; i++) begin
+      while (lines_logged(1) < i + 1) #100.0;
+      while (cam_lv !== '1) @(cam_lv);
+      line_start = $realtime;
+      #(200.0 + 650.0 * i + 1.0 * $urandom_range(0, 500) + 0.001 * $urandom_range(0, 1249));
+      if (cam_lv !== '1) report_error($sformatf("switch %0d is not inside line %0d of every camera", i + 1, i + 1));
+      into_line = $realtime - line_start;
+      streaming = stream_in_row;
+      select_clock(!clk_sel);
+      // the handover takes well under the 200 ns of select_clock
+      if (cam_lv !== '1 || lines_logged(1) != i + 1)
+        report_error($sformatf("the handover of switch %0d did not end inside line %0d", i + 1, i + 1));
+      $display("[%0t] clk_sel %0b, %0.1f ns into line %0d of every camera, a row streaming %0b", $realtime, clk_sel,
+               into_line, i + 1, streaming);
+      #1000.0;
+      check_clock_status(clk_sel);
+    end
+
+    // every line passed once, in order, none late
+    wait_cameras_idle();
+    wait_stream_quiet(1000.0);
+    for (int k = 0; k < CAMERAS; k++)
+      if (pending[k].size() != 0) report_error($sformatf("camera %0d: %0d lines never passed", k, pending[k].size()));
+    check_counters();
+    for (int k = 0; k < CAMERAS; k++) begin
+      expect_rows(k, LINES - 1, "a frame with four clock switches");
+      if (lines_logged(k) != LINES || checkers[k].model.passes != LINES)
+        report_error($sformatf("camera %0d sent %0d lines and %0d passed", k, lines_logged(k), checkers[k].model.passes));
+      $display("camera %0d: lines sent %0d, passed %0d, rows %0d", k, lines_logged(k), checkers[k].model.passes,
+               stream_rows_per_camera[k]);
+    end
+    check_close_deadlines(5, 6, 5);
+    check_close_deadlines(0, 1, 1);
+    if (u_sink.intervals_measured < 10) report_error($sformatf("only %0d line intervals measured", u_sink.intervals_measured));
+    $display("line cycles %0d, line gap %0d, line intervals measured %0d", u_sink.line_cycles_max, u_sink.line_gap_max,
+             u_sink.intervals_measured);
+    if (u_sink.line_cycles_max > 972) report_error($sformatf("line_cycles %0d is over 972", u_sink.line_cycles_max));
+    if (u_sink.line_gap_max > 12) report_error($sformatf("line_gap %0d is over 12", u_sink.line_gap_max));
+    $display("narrowest m_axis_aclk phases: high %0.3f ns, low %0.3f ns", u_sink.narrowest_high, u_sink.narrowest_low);
+    if (u_sink.narrowest_high < 0.4705 || u_sink.narrowest_low < 0.4705)
+      report_error("an m_axis_aclk phase is narrower than 471 ps");
+  endtask
+
   // Random ready on camera 7 (the farthest port), then a 12 us stall in mid-line
   task automatic test_stall();
     realtime start;
@@ -1550,6 +1623,7 @@ module lsched_tb;
     case (test)
       "workload": test_workload();
       "switch": test_switch();
+      "switch_workload": test_switch_workload();
       "stall": test_stall();
       "lines": test_lines();
       "border": test_border();

@@ -1,4 +1,4 @@
-// Measures clk_core's pulses, the switch times and each camera's rows in the switch test.
+// Measures clk_core's pulses, the switch times and each camera's rows in the switching tests.
 module lsched_tb_switch_check (
   input logic mux_clk,
   input logic aclk,
