@@ -11,10 +11,30 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -max_slew 50 -max_skew 40 -apply_ndr none
 attach_clock_pins_buffered $macro_pins $clock_buffer
 
+set block [ord::get_db_block]
+
 # FORWARDED CLOCK
 # m_axis_aclk leaves from the root of the clk_core tree through a buffer of its own, so that the
-# port drives no clock pin straight.
-[buffer_output_port m_axis_aclk BUFx4f_ASAP7_75t_R] setDoNotTouch 1
+# port drives no clock pin straight. The port lies about 260 um from the clock mux on the left
+# edge; driven by the mux itself, that wire brought the port buffer's input to 324 ps of slew at SS
+# against the 320 ps limit (flow's extraction), so a tree buffer beside the mux drives it.
+set port_buffer [buffer_output_port m_axis_aclk BUFx4f_ASAP7_75t_R]
+$port_buffer setDoNotTouch 1
+set root_pin [$port_buffer findITerm A]
+set root_net [$root_pin getNet]
+set forward_net [odb::dbNet_create $block m_axis_aclk_forward]
+$forward_net setSigType CLOCK
+set forward_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] m_axis_aclk_forward_buffer]
+[$forward_buffer findITerm A] connect $root_net
+[$forward_buffer findITerm Y] connect $forward_net
+$port_buffer setDoNotTouch 0
+$root_pin disconnect
+$root_pin connect $forward_net
+$port_buffer setDoNotTouch 1
+lassign [[$block findInst u_clock_mux.u_scan_mux.u_mux] getLocation] mux_x mux_y
+$forward_buffer setLocation $mux_x $mux_y
+$forward_buffer setPlacementStatus PLACED
+$forward_buffer setDoNotTouch 1
 
 # SCAN CLOCK
 # In shift, scan_clk runs from its pin on the left edge to the clock mux at the corner, the hclk mux
@@ -59,11 +79,11 @@ report_clock_skew
 # In shift each partition's rx_clk pin takes scan_clk from its receiver mux on the bottom edge, several
 # hundred ps before the clk_core trunk brings it to the partition's clk_core pin. The partition is
 # timed with both pins arriving together, so a chain behind each receiver mux brings the rx_clk pin to
-# the clk_core pin. The chain is aimed 70 ps early on placement estimates, because routed and
-# extracted the rx_clk pins of the earlier layout came 60 to 75 ps later against their clk_core pins
-# than so estimated; the routed ECO stage trims each chain from the extracted arrivals. rx_clk is
-# asynchronous to every other clock in r1 and r2, and the camera budgets count from the pin.
-set ::routing_allowance 70.0
+# the clk_core pin. The chain is aimed 15 ps early on placement estimates, about what the routed
+# and extracted arrivals came out later than so estimated once the clock mux no longer drove the
+# forwarded clock's wire; the routed ECO stage trims each chain from the extracted arrivals. rx_clk
+# is asynchronous to every other clock in r1 and r2, and the camera budgets count from the pin.
+set ::routing_allowance 15.0
 detailed_placement
 estimate_parasitics -placement
 proc receiver_lag {camera} {
