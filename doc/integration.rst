@@ -4,19 +4,11 @@ Integration notes
 ``lsched_top`` goes into the chip as one hard block. It is an L-shaped die whose eight camera
 ports sit on the bottom edge and whose stream, AHB, clock and test ports sit on the left edge. The
 eight copies of the partition ``lsched_port`` are inside its GDS and need nothing from the chip. One
-routed database closes r1, r2 and shift, with no mode-specific netlist or fix (run 008).
+routed database closes r1, r2 and shift, with no mode-specific netlist or fix (run 009).
 
-These notes are for the engineer who places the block. Measured figures marked run 008 come from
-that run's sign-off and own checks, on the top layout of a18efab and the partition layout of
-a1b1362; they will be replaced after the closing run. The views themselves are written from the
-current build, whose top is the a18efab layout with the two OR2x2 cells of the routed ECO mirrored
-(c0ca294) and whose partition is that of a1b1362.
-
-The partition is signed off; the top is not yet. Its whole sign-off in run 008 passed every check
-but drc, which found two V0.M1.AUX.3 markers in those two cells, and the mirrored layout has had no
-drc run. Our flat timing of shift also misses hold at SS on D pins inside the partitions, by
-49.0 ps in run 008 and 51.0 ps on the current layout. Those pins take no data in shift, and the
-scan path itself meets hold.
+These notes are for the engineer who places the block. Measured figures come from run 009, the
+clean ``make signoff`` of commit fc82ec9: the whole sign-off of each level, which passed, and our
+own checks on the same layouts. Pin tables come from the final DEF of that run.
 
 Outline
 -------
@@ -75,7 +67,7 @@ views.
    * - left
      - M4
      - 244
-     - 2.028 to 308.556
+     - 2.028 to 307.692
      - 0.096 / 0.096
      - ``clk_a``, ``clk_b``, ``clk_sel``, ``core_rst_n``, ``hclk``, ``hresetn``, ``hsel``,
        ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hready``, ``hwdata[31:0]``,
@@ -176,8 +168,8 @@ top at every point of its M9 straps.
 
    * - level
      - share
-     - VDD, run 008
-     - VSS, run 008
+     - VDD, run 009
+     - VSS, run 009
    * - ``lsched_port``
      - 1%
      - 0.19%
@@ -245,7 +237,7 @@ Setup and hold uncertainty are 28.3 and 8 ps on clk_a, 37.5 and 8 ps on clk_b, 1
 of their source. The clocks of different rows are asynchronous. Their paths meet only at
 synchronizers, each bounded to one clk_core period with no hold check.
 
-What the block measured, all from run 008 with the flow's extraction or sign-off's as stated:
+What the block measured in run 009, with the flow's extraction or sign-off's as stated:
 
 .. list-table::
    :header-rows: 1
@@ -255,29 +247,29 @@ What the block measured, all from run 008 with the flow's extraction or sign-off
      - skew
      - source
    * - clk_core, from the mux output to all 20,662 sinks of top and partitions
-     - 414.0 ps at SS, 269.9 ps at FF
-     - 90.6 ps at SS, 84.7 ps at FF (limit 100)
+     - 380.2 ps at SS, 250.0 ps at FF
+     - 69.2 ps at SS, 59.8 ps at FF (limit 100)
      - own clock check, r1
    * - clk_core inside a partition, from its pin
-     - 165 ps mean at the port registers
-     - port skew 14.0 ps, r1 SS
+     - 163 ps mean at the registers
+     - port skew 14.2 ps, r1 SS
      - own clock check; sign-off of the partition
    * - rx_clk inside a partition, from its pin
-     - 186.9 to 193.9 ps at SS (limit 350)
-     - 14.2 ps (limit 80); port skew 3.8 ps
+     - 185.4 to 193.5 ps at SS (limit 350)
+     - 13.6 ps (limit 80)
      - own clock check; sign-off of the partition
    * - hclk, from the port to its 95 registers
-     - 567.0 to 568.4 ps at SS
-     - port skew 0.6 ps (limit 200)
+     - 422.8 ps mean at SS
+     - port skew 0.5 ps (limit 200)
      - flow's extraction; sign-off
    * - m_axis_aclk
      - clk_core at the output pin
      - not measured apart; the stream budgets below count from this pin
      -
 
-The top's timing view at SS of the current build gives 271.0 to 310.2 ps from the ``clk_a`` pin to
-the mux output (early and late, with the 5% derates). With run 008's 414.0 ps from the mux output,
-a clk_core register sees its edge up to about 720 ps after the ``clk_a`` pin in r1. The path from
+In sign-off's r1 timing at SS (run 009), the clk_a edge leaves the mux output 220 ps after the
+``clk_a`` pin on the late path, with the 5% derates. With the 380.2 ps from the mux output, a
+clk_core register sees its edge up to about 600 ps after the ``clk_a`` pin in r1. The path from
 ``clk_b`` in r2 has not been measured apart.
 
 Port budgets
@@ -396,7 +388,10 @@ No beat changes while it is stopped, and a beat that is valid stays valid with i
 is taken, as AXI4-Stream requires. The sink must accept the pause and the change of period; from
 then on the r2 (or r1) budgets apply. The bench switches r1 to r2 and back twice while eight
 cameras run at the real line period, checks ``STATUS.CLK_B`` 1 us after each change, checks every
-row in order, and fails on an ``m_axis_aclk`` phase narrower than 471 ps. The chip's timing uses
+row in order, and fails on an ``m_axis_aclk`` phase narrower than 471 ps. ``make switch-test``
+runs it with every switch inside a line of every camera, on the RTL and on the final netlists; in
+run 011 clk_core stopped low for 2.5 to 4.0 ns at each switch, the narrowest phases were 471 ps
+high and 472 ps low, and no line was lost, repeated or late. The chip's timing uses
 the r1 and r2 constraints as two modes; the switch itself is no timing mode.
 
 Scan
@@ -405,7 +400,7 @@ Scan
 There are 20 chains, all shifted by scan_clk with ``test_mode`` and ``scan_en`` at 1, when the
 clock mux and the test muxes of every rx_clk and of hclk pass scan_clk. The domain column gives the
 clock that a chain's registers have in r1 and r2. Lengths are from the scan check of
-run 008 on the final netlists, which flushes every chain.
+run 009 on the final netlists, which flushes every chain.
 
 .. list-table::
    :header-rows: 1

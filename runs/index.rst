@@ -186,6 +186,29 @@ the stage that measures them has run.
      - 5,972 cells (top's own), 217,190 die
      - 43,472 cells
 
+   * - 009
+     - fc82ec9
+     - lsched_port
+     - clean checkout to GDS, whole sign-off, SIGNOFF PASS
+     - +155.8 / +395.9
+     - 0 / 0
+     - +12.1 (every mode, FF)
+     - 0
+     - 0 (36 of 108 windows)
+     - 4,499 cells, 9,922 die
+     - 27,371 cells
+   * - 009
+     - fc82ec9
+     - lsched_top
+     - clean checkout to GDS, whole sign-off, SIGNOFF PASS; own checks pass
+     - +2.9 / +162.6
+     - 0 / 0
+     - +22.4 (shift, SS)
+     - 0
+     - 0 (sampled windows)
+     - 5,859 cells (top's own), 217,194 die
+     - 42,283 cells
+
 Rows marked "402be2d + flow" ran on that commit with the clock tree, routing and
 final stages added to the flow. Cells count neither taps nor fillers.
 
@@ -203,3 +226,9 @@ Records:
 - ``007-signoff.rst``: excerpts of the first whole sign-off of both levels.
 - ``008-rebuild-signoff.rst``: the causes of run 007's misses, the flow changes that
   mended them, and the whole sign-off of both rebuilt levels.
+- ``009-closure.rst``: the causes of the top's V0.M1.AUX.3 markers and of the flat
+  shift hold miss, their fixes, and the clean ``make signoff`` of fc82ec9.
+- ``010-timer-correlation.rst``: the flow's timer against sign-off, and why it read
+  no slew on the scan enable tree.
+- ``011-switching-test.rst``: the switching test under the sustained workload on the
+  RTL and the final netlists.

@@ -1,31 +1,31 @@
 name,figure,value
 lsched_port,bench_line_cycles,960
 lsched_port,bench_line_gap,0
-lsched_port,cell_area_um2,4461.71
+lsched_port,cell_area_um2,4499.36
 lsched_port,core_area_um2,9429.98
 lsched_port,die_area_um2,9922.2
 lsched_port,excepted_endpoints,648
 lsched_port,exceptions,12
-lsched_port,hold_slack_ns,0.009253
+lsched_port,hold_slack_ns,0.01211
 lsched_port,max_delays_ns,2.193
 lsched_port,period_ns,0.943
-lsched_port,power_mw,8.64601
-lsched_port,setup_slack_ns,0.109151
+lsched_port,power_mw,8.64744
+lsched_port,setup_slack_ns,0.15575
 lsched_port,synth_cells,23944
 lsched_port,timed_endpoints,38856
-lsched_port,wire_length_um,145734
+lsched_port,wire_length_um,146436
 lsched_top,bench_line_cycles,960
 lsched_top,bench_line_gap,0
-lsched_top,cell_area_um2,5972.14
+lsched_top,cell_area_um2,5859.47
 lsched_top,core_area_um2,215164
 lsched_top,die_area_um2,217194
 lsched_top,excepted_endpoints,512
 lsched_top,exceptions,14
-lsched_top,hold_slack_ns,0.011862
+lsched_top,hold_slack_ns,0.022421
 lsched_top,max_delays_ns,2.193
 lsched_top,period_ns,0.943
-lsched_top,power_mw,154.757
-lsched_top,setup_slack_ns,0.022963
-lsched_top,synth_cells,24452
+lsched_top,power_mw,154.729
+lsched_top,setup_slack_ns,0.002939
+lsched_top,synth_cells,24654
 lsched_top,timed_endpoints,49262
-lsched_top,wire_length_um,763302
+lsched_top,wire_length_um,756714
