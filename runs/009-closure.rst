@@ -193,7 +193,10 @@ Every own check then passed (``make signoff`` ended with status 0 after 2 hours 
    check-reset-x: pass
    check-exceptions: pass
 
-The switching test ran beside the sign-offs on the same netlists (run 011) and passed.
+The switching test ran beside the sign-offs on the same netlists (run 011) and passed. After the
+sign-offs, ``make handoff pictures`` in the same checkout wrote the 14 views of each level with
+their listings; every written SDC, read alone in a fresh timer, gave the same worst slack in every
+path group as the mode file (574 s with the pictures).
 
 .. list-table::
    :header-rows: 1
