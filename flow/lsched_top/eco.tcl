@@ -24,7 +24,8 @@ set_global_routing_layer_adjustment M4-M7 0.2
 # Global routes foretell the routed wires only roughly: the routed top met setup on global routes
 # and missed it by 3.1 ps at SS in r1 once extracted. This stage repairs setup, and hold after it,
 # on the extracted routed wires, and routes again only the nets whose cells changed or moved; it
-# removes no buffer, so that every changed net has a cell that changed or moved.
+# removes no buffer but the hold buffers of HOLD DELAY ON SETUP PATHS, whose joined nets it lists,
+# so that every other changed net has a cell that changed or moved.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_worst_slack -max
 report_worst_slack -min
@@ -73,11 +74,84 @@ foreach inst [$block getInsts] {
 }
 set wns_before [sta::worst_slack_cmd max]
 global_route -start_incremental
+
+# HOLD DELAY ON SETUP PATHS
+# Hold repair at global route keeps 30 ps on estimated wires, and left chains of hold buffers where
+# the routed wires need far less: in run 009 nine of them (260 ps at SS) stood on the paths from
+# m_axis_tready into the stream's skid register, whose setup slack in r1 at SS was +2.9 ps at
+# sign-off while their hold slack was 73.5 ps or more at FF in every mode. On each path whose setup
+# slack in r1 is under the given bound, a hold buffer with a single load is removed while the hold
+# slack through it, less its own delay at the fast corner, keeps the given margin in every scene.
+# The net that joins its driver and load is routed again with the changed cells' nets.
+proc hold_delay_on_setup_paths {setup_below hold_keep} {
+  set block [ord::get_db_block]
+  set_mode r1
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $setup_below] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq ""} continue
+      set name [get_full_name $inst]
+      if {[regexp {^hold[0-9]+$} $name] && $name ni $candidates} {
+        lappend candidates $name
+      }
+    }
+  }
+  set rejoined {}
+  set removed 0
+  foreach name $candidates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    if {![regexp {^BUFx} [[$inst getMaster] getName]]} continue
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    if {[llength [$out getITerms]] != 2 || [llength [$out getBTerms]] != 0} continue
+    set driver [$in getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set a [get_pins $name/A]
+    set y [get_pins $name/Y]
+    set delay [expr {max([get_property $y arrival_min_rise] - [get_property $a arrival_min_rise],
+                         [get_property $y arrival_min_fall] - [get_property $a arrival_min_fall])}]
+    set slack [get_property $y slack_min]
+    if {$slack - $delay < $hold_keep} continue
+    # Its driver and its load, by name: a later removal may join their nets again.
+    lappend rejoined [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+    foreach iterm [$out getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend rejoined [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+    remove_buffers $name
+    incr removed
+    puts [format "eco: hold buffer %s removed: hold slack %.1f ps less its delay %.1f ps" $name $slack $delay]
+  }
+  puts "eco: $removed of [llength $candidates] hold buffers on paths under $setup_below ps of setup slack in r1 removed"
+  return $rejoined
+}
+
+# The nets on the pins that HOLD DELAY ON SETUP PATHS joined, where the pins' cells are still there.
+proc rejoined_nets {pins} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin $pins {
+    lassign $pin inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+set rejoined [hold_delay_on_setup_paths 25.0 30.0]
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
 # Flat timing read hold on the camera inputs into the partitions in shift up to 18 ps below this
-# stage's reading through the partitions' timing views (flat check of run 009), so they keep 20 ps
-# more.
-hold_margin_from_inputs {cam*_data* cam*_fv cam*_lv} 20.0
+# stage's reading through the partitions' timing views (flat check of run 009), and 23 ps below on
+# cam7_fv once the hold buffers above were removed (+1.8 ps flat at SS against the 25 ps that this
+# stage kept), so they keep 40 ps more. Their setup slack in r1 is 3.7 ns.
+hold_margin_from_inputs {cam*_data* cam*_fv cam*_lv} 40.0
 repair_timing -hold -hold_margin 5 -skip_pin_swap
 
 # LONG WIRES
@@ -147,6 +221,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} [rejoined_nets $rejoined] {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
