@@ -21,11 +21,11 @@ lsched_top,core_area_um2,215164
 lsched_top,die_area_um2,217194
 lsched_top,excepted_endpoints,512
 lsched_top,exceptions,14
-lsched_top,hold_slack_ns,0.022421
+lsched_top,hold_slack_ns,0.018962
 lsched_top,max_delays_ns,2.193
 lsched_top,period_ns,0.943
 lsched_top,power_mw,154.729
-lsched_top,setup_slack_ns,0.002939
+lsched_top,setup_slack_ns,0.02394
 lsched_top,synth_cells,24654
 lsched_top,timed_endpoints,49262
 lsched_top,wire_length_um,756714
