@@ -4,11 +4,12 @@ Integration notes
 ``lsched_top`` goes into the chip as one hard block. It is an L-shaped die whose eight camera
 ports sit on the bottom edge and whose stream, AHB, clock and test ports sit on the left edge. The
 eight copies of the partition ``lsched_port`` are inside its GDS and need nothing from the chip. One
-routed database closes r1, r2 and shift, with no mode-specific netlist or fix (run 009).
+routed database closes r1, r2 and shift, with no mode-specific netlist or fix (run 012, release 1.0).
 
-These notes are for the engineer who places the block. Measured figures come from run 009, the
-clean ``make signoff`` of commit fc82ec9: the whole sign-off of each level, which passed, and our
-own checks on the same layouts. Pin tables come from the final DEF of that run.
+These notes are for the engineer who places the block. Measured figures come from run 012, the
+release runs of commit 3624557: the whole sign-off of each level with the release bars, which
+passed, and our own checks on the same layouts. Pin tables come from the final DEF of that run;
+the pins and the outline are those of run 009, since only the top's routed ECO changed.
 
 Outline
 -------
@@ -168,8 +169,8 @@ top at every point of its M9 straps.
 
    * - level
      - share
-     - VDD, run 009
-     - VSS, run 009
+     - VDD, run 012
+     - VSS, run 012
    * - ``lsched_port``
      - 1%
      - 0.19%
@@ -237,7 +238,7 @@ Setup and hold uncertainty are 28.3 and 8 ps on clk_a, 37.5 and 8 ps on clk_b, 1
 of their source. The clocks of different rows are asynchronous. Their paths meet only at
 synchronizers, each bounded to one clk_core period with no hold check.
 
-What the block measured in run 009, with the flow's extraction or sign-off's as stated:
+What the block measured in run 012, with the flow's extraction or sign-off's as stated:
 
 .. list-table::
    :header-rows: 1
@@ -247,8 +248,8 @@ What the block measured in run 009, with the flow's extraction or sign-off's as 
      - skew
      - source
    * - clk_core, from the mux output to all 20,662 sinks of top and partitions
-     - 380.2 ps at SS, 250.0 ps at FF
-     - 69.2 ps at SS, 59.8 ps at FF (limit 100)
+     - 380.7 ps at SS, 250.2 ps at FF
+     - 70.0 ps at SS, 60.2 ps at FF (limit 100)
      - own clock check, r1
    * - clk_core inside a partition, from its pin
      - 163 ps mean at the registers
@@ -267,8 +268,8 @@ What the block measured in run 009, with the flow's extraction or sign-off's as 
      - not measured apart; the stream budgets below count from this pin
      -
 
-In sign-off's r1 timing at SS (run 009), the clk_a edge leaves the mux output 220 ps after the
-``clk_a`` pin on the late path, with the 5% derates. With the 380.2 ps from the mux output, a
+In sign-off's r1 timing at SS (run 012), the clk_a edge leaves the mux output 220 ps after the
+``clk_a`` pin on the late path, with the 5% derates. With the 380.7 ps from the mux output, a
 clk_core register sees its edge up to about 600 ps after the ``clk_a`` pin in r1. The path from
 ``clk_b`` in r2 has not been measured apart.
 
@@ -390,8 +391,8 @@ then on the r2 (or r1) budgets apply. The bench switches r1 to r2 and back twice
 cameras run at the real line period, checks ``STATUS.CLK_B`` 1 us after each change, checks every
 row in order, and fails on an ``m_axis_aclk`` phase narrower than 471 ps. ``make switch-test``
 runs it with every switch inside a line of every camera, on the RTL and on the final netlists; in
-run 011 clk_core stopped low for 2.5 to 4.0 ns at each switch, the narrowest phases were 471 ps
-high and 472 ps low, and no line was lost, repeated or late. The chip's timing uses
+runs 011 and 012 clk_core stopped low for 2.5 to 4.0 ns at each switch, the narrowest phases were
+471 ps high and 472 ps low, and no line was lost, repeated or late. The chip's timing uses
 the r1 and r2 constraints as two modes; the switch itself is no timing mode.
 
 Scan
@@ -400,7 +401,7 @@ Scan
 There are 20 chains, all shifted by scan_clk with ``test_mode`` and ``scan_en`` at 1, when the
 clock mux and the test muxes of every rx_clk and of hclk pass scan_clk. The domain column gives the
 clock that a chain's registers have in r1 and r2. Lengths are from the scan check of
-run 009 on the final netlists, which flushes every chain.
+run 012 on the final netlists, which flushes every chain; they are those of run 009.
 
 .. list-table::
    :header-rows: 1

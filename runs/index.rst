@@ -208,6 +208,52 @@ the stage that measures them has run.
      - 0 (sampled windows)
      - 5,859 cells (top's own), 217,194 die
      - 42,283 cells
+   * - 012
+     - 2eda6bc
+     - lsched_top
+     - routed ECO takes hold buffers off paths short of setup; trial on the working build,
+       sign-off slack only
+     - +23.9 / +183.6
+     - 0 / 0
+     - +19.0 (shift, FF)
+     -
+     -
+     - 109,717 design (flow)
+     -
+   * - 012
+     - 2eda6bc
+     - both
+     - clean checkout to GDS, ``make signoff`` with ``--release --record``: SIGNOFF ERROR at each
+       level (a release run cannot record); own checks pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 012
+     - 3624557
+     - lsched_port
+     - release: clean checkout, ``make signoff`` with ``--release``, SIGNOFF PASS
+     - +155.8 / +395.9
+     - 0 / 0
+     - +12.1 (every mode, FF)
+     - 0
+     - 0 (36 of 108 windows)
+     - 4,499 cells, 9,922 die
+     - 27,371 cells
+   * - 012
+     - 3624557
+     - lsched_top
+     - release: clean checkout, ``make signoff`` with ``--release``, SIGNOFF PASS; own checks pass
+     - +23.9 / +183.6
+     - 0 / 0
+     - +19.0 (shift, FF)
+     - 0
+     - 0 (443 of 2,214 windows)
+     - 5,897 cells (top's own), 217,194 die
+     - 42,736 cells
 
 Rows marked "402be2d + flow" ran on that commit with the clock tree, routing and
 final stages added to the flow. Cells count neither taps nor fillers.
@@ -232,3 +278,5 @@ Records:
   no slew on the scan enable tree.
 - ``011-switching-test.rst``: the switching test under the sustained workload on the
   RTL and the final netlists.
+- ``012-release.rst``: where the top's r1 margin went, the routed ECO that gives it back, and the
+  release runs of both levels.
