@@ -54,7 +54,8 @@ cells' nets. In the clean build it removed 57 of the 106 hold buffers that stood
 A first trial kept the camera inputs' extra shift hold margin at 20 ps. Sign-off then read the
 top's worst hold at +12.3 ps (``cam7_fv`` into ``u_port7`` in shift at SS) and our flat check
 +1.8 ps on the same input, 23 ps under the 25 ps that the flow kept there through the partition's
-timing views. The ECO's hold repair had placed its buffers differently on that input. The margin is
+timing views. That input had more hold slack in run 009's layout (it was not among the five worst
+flat paths there, the fifth at +19.05 ps). The margin is
 now 40 ps (their setup slack in r1 is 3.7 ns). The second trial, which the release build repeats
 byte for byte (same DEF hash), gave the figures below.
 
