@@ -268,9 +268,10 @@ What the block measured in run 012, with the flow's extraction or sign-off's as 
      - not measured apart; the stream budgets below count from this pin
      -
 
-In sign-off's r1 timing at SS (run 012), the clk_a edge leaves the mux output 220 ps after the
-``clk_a`` pin on the late path, with the 5% derates. With the 380.7 ps from the mux output, a
-clk_core register sees its edge up to about 600 ps after the ``clk_a`` pin in r1. The path from
+In sign-off's r1 timing at SS (run 012), the clk_a edge leaves the mux output 250 ps after the
+``clk_a`` pin on the late path (259 ps after the clock's edge, 9 ps of it on the input), with the
+5% derates. With the 380.7 ps from the mux output, a clk_core register sees its edge up to about
+630 ps after the ``clk_a`` pin in r1. The path from
 ``clk_b`` in r2 has not been measured apart.
 
 Port budgets
