@@ -311,6 +311,17 @@ Top line scheduling
   stops new grants.
 - A request whose line is granted is not granted again while its ``req_valid``
   is still seen high.
+- Late grants (new in 1.1). The slack of a grant is ``req_stamp + DEADLINE[k]``
+  less the time base, read as a signed 24-bit number, with the time base and
+  ``DEADLINE[k]`` as they stand seven clk_core cycles before ``grant`` is high
+  at port k's pin. This is the slack that the earliest-deadline order compared.
+  A grant whose slack is below zero sets ``IRQ_STATUS.LATE[k]``, which reads 1
+  from the cycle before ``grant`` is high at the pin. A flush's grant counts as a
+  line's does, and so does a grant whose pass outputs nothing. A grant that a
+  core reset cancels sets no bit.
+- A write of ``DEADLINE[k]`` counts for a grant only if the register holds the
+  new value seven cycles before the grant at the pin, so a write made while a
+  request of camera k waits may or may not count for it.
 
 Pass and output rows
 ^^^^^^^^^^^^^^^^^^^^
@@ -411,7 +422,14 @@ AHB-Lite registers
 Only word accesses (``hsize`` = 2) are accepted; another size gets an ERROR
 response. Addresses that are not listed read 0 and ignore writes. Every access
 to a register takes wait states while it crosses into clk_core and back.
-``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0.
+``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0, and follows it one
+clk_core cycle and two to three hclk cycles later. A write of 1 clears a bit of
+``IRQ_STATUS``, and an event in the cycle in which the clearing write takes
+effect leaves the bit set. For LATE the event is the cycle before the bit reads
+1. Bits [23:17] of ``IRQ_STATUS`` and ``IRQ_ENABLE`` read 0 and ignore writes. A
+core reset clears both registers, the LATE bits and their enables included,
+and ``hresetn`` leaves them unchanged. Software written for 1.0 that sets every
+bit of ``IRQ_ENABLE`` now enables LATE too.
 
 Global registers:
 
@@ -426,8 +444,9 @@ Global registers:
    * - 0x0000
      - ID
      - RO
-     - 0x4C530100
-     - block identity and version
+     - 0x4C530101
+     - [31:16] block identity, 0x4C53; [15:8] major and [7:0] minor version of
+       the release as binary counts (1.1; release 1.0 reads 0x4C530100)
    * - 0x0004
      - CTRL
      - RW
@@ -443,7 +462,9 @@ Global registers:
      - RW1C
      - 0
      - [7:0] FRAME: port k's histogram became readable; [15:8] DROP: port k
-       dropped a line; [16] LINK: a link word's sideband did not match its pass
+       dropped a line; [16] LINK: a link word's sideband did not match its pass;
+       [31:24] LATE: a line or flush of camera k was granted with negative slack
+       (new in 1.1)
    * - 0x0010
      - IRQ_ENABLE
      - RW

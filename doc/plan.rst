@@ -257,6 +257,40 @@ at 1.06 GHz), and a signed difference stays correct while no request waits more 
 With the same ``DEADLINE`` for every camera the order is that of arrival. A smaller offset for
 one camera moves its lines ahead of lines that arrived up to the difference earlier.
 
+Late grants (new in 1.1)
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 tells software when a line was scheduled after its deadline. The slack that counts is
+the one that decided the grant. In cycle -4 the slack stage adds ``stamp_r``, ``DEADLINE[k]`` and
+the negated ``now`` as they stand in that cycle, the slack register holds the sum in cycle -3 (the
+slack stage of the table above), and the three tree levels compare it up to cycle -1. The slack
+that counts is therefore ``req_stamp + DEADLINE[k] - now(0) + 4``, and a grant whose slack is
+negative (bit 23 set) sets ``IRQ_STATUS.LATE[k]``. A flush's grant counts too, since it outputs
+the last row of its frame.
+
+The tree keeps no slack at its last level, so two flops take the sign bits of the two level-2
+slacks in the cycle in which the level-3 index is taken. In cycle 0 the index's top bit selects
+the winner's sign, and a third flop, ``late_sign``, holds it into cycle 1. The holdoff count reads
+4 only in the cycle after a decision, and the scheduler's ``pass_camera`` register then holds the
+winner. The scheduler's ``late_event`` output carries the bit of ``pass_camera`` in cycle 1 when
+``late_sign`` is 1 and the holdoff count is 4, and ``top_regs`` takes it into ``IRQ_STATUS`` as it
+takes the other events. The bit reads 1 from cycle 2, one cycle before ``grant`` is high at the
+port's pin, and ``irq`` follows through ``irq_level`` and its synchronizer on hclk when
+``IRQ_ENABLE.LATE[k]`` is 1. A clearing write in cycle 1 leaves the bit set and one in cycle 2
+clears it. A core reset in cycles 0 to 2 cancels the grant and leaves no bit set.
+
+The change adds 19 flops (three in the scheduler, eight LATE bits and eight enables) and about a
+hundred gates, and moves nothing else: the three flops only observe the tree, so the order of
+grants and the cycle of every decision stay as in 1.0, and so does every other register. With the
+reset ``DEADLINE`` of 8,192 cycles for every camera, the slack of the last of eight frame-aligned
+lines is taken at most about 7 x 972 + 10 cycles after its stamp, which leaves about 1,380 cycles
+in r1 and in r2. This holds with the default ``STOP.CYCLES``, at which a flush is raised only when
+a camera stops and then waits no longer than a line, so the sustained workload never sets LATE. In
+r2 a line at the reset ``DEADLINE`` (10.24 us) is late only about 0.7 us before the drop limit of
+10.9 us. A request that waits ``DEADLINE`` + 2^23 cycles or more (7.9 ms, with ``CTRL.RUN`` at 0
+or a stalled sink) wraps to a positive slack and sets no bit, as the earliest-deadline order is
+already wrong by then.
+
 Context and history SRAMs
 -------------------------
 
