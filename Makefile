@@ -287,4 +287,5 @@ pictures: $(PORT)/6_final.odb $(TOP)/6_final.odb
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/switch.mk
+include scripts/eco.mk
 include model/murphi/model.mk

@@ -1,0 +1,381 @@
+source flow/setup.tcl
+source flow/scenes.tcl
+source flow/checks.tcl
+source $::env(PNR_HOOKS)
+source flow/lsched_top/settings.tcl
+set modes {r1 r2 shift}
+set corners {SS FF}
+set ::clock_tree_built 1
+read_corner_libs $corners
+read_db $::env(DB_IN)
+define_mode_scenes $modes $corners
+read_mode_constraints $level $modes
+source $platform/setRC.tcl
+set_dont_use $flow_dont_use
+routing_setup
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $::env(PATCH)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+global_route -start_incremental
+
+# NETS AND CELLS OF THE PATCH
+foreach name $eco_nets {
+  odb::dbNet_create $block $name
+}
+
+proc patch_net {kind name} {
+  set block [ord::get_db_block]
+  switch $kind {
+    old - new {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: net $name of the patch is not in the database"
+      }
+      return $net
+    }
+    tie0 - tie1 {
+      set master [expr {$kind eq "tie0" ? "TIELOx1_ASAP7_75t_R" : "TIEHIx1_ASAP7_75t_R"}]
+      set index [incr ::tie_count]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_tie_$index]
+      set net [odb::dbNet_create $block eco_tie_net_$index]
+      [$inst findITerm [expr {$kind eq "tie0" ? "L" : "H"}]] connect $net
+      return $net
+    }
+  }
+  error "eco: pin kind $kind"
+}
+set tie_count 0
+
+proc connect_pins {inst pins} {
+  foreach pin $pins {
+    lassign $pin name kind net_name
+    if {$kind eq "none"} continue
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "eco: [$inst getName] has no pin $name"
+    }
+    $iterm connect [patch_net $kind $net_name]
+  }
+}
+
+set added {}
+foreach cell $eco_cells {
+  lassign $cell name master pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  connect_pins $inst $pins
+  lappend added $inst
+}
+
+# New flops are scan flops of the same drive and flavour, with the scan enable of the flop whose
+# clock leaf they share.
+set new_flops {}
+foreach register $eco_registers {
+  lassign $register name master clock_net clock_like pins
+  # Brackets in a register's name are part of the name, as the netlist's other registers keep them.
+  set name [string map {[ \\[ ] \\]} $name]
+  regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> drive flavour
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+  connect_pins $inst $pins
+  [$inst findITerm CLK] connect [patch_net old $clock_net]
+  set like [$block findInst $clock_like]
+  [$inst findITerm SE] connect [[$like findITerm SE] getNet]
+  lappend added $inst
+  lappend new_flops $inst
+}
+
+set rewired {}
+foreach connection $eco_connections {
+  lassign $connection name pin was
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm [lindex $pin 0]]
+  if {[[$iterm getNet] getName] ne $was} {
+    error "eco: $name/[lindex $pin 0] is on [[$iterm getNet] getName], not $was"
+  }
+  $iterm disconnect
+  connect_pins $inst [list $pin]
+  lappend rewired $was
+}
+puts "eco: [llength $eco_cells] gates, [llength $eco_registers] flops and $tie_count tie cells added, [llength $rewired] register inputs moved"
+
+# DEAD LOGIC
+# Gates of 1.0 whose outputs no longer reach a load are removed, and so on back through their
+# inputs. Registers, macros and clock cells stay.
+set removed {}
+set removed_inputs {}
+set loose_nets $rewired
+while {[llength $loose_nets]} {
+  set name [lindex $loose_nets 0]
+  set loose_nets [lrange $loose_nets 1 end]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set loads 0
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || $driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock] || [regexp {^(clkbuf|clkload|clknet)} [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set input [$iterm getNet]
+    if {$input ne "NULL" && [$iterm isInputSignal]} {
+      lappend loose_nets [$input getName]
+      lappend removed_inputs [$input getName]
+    }
+  }
+  lappend removed [list [$inst getName] [$master getName]]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "eco: [llength $removed] gates of 1.0 left without a load and removed"
+
+# PLACEMENT
+proc moved_cells {start_cells step} {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict get $start_cells $name] ne $now} {
+      lappend moved $name
+      puts "eco: after $step, cell $name of 1.0 changed or moved: [dict get $start_cells $name] to $now"
+    }
+  }
+  return $moved
+}
+
+# Repair and legalisation run with every cell of 1.0 locked, so that only new cells move.
+proc with_start_cells_locked {start_cells script} {
+  set status {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      dict set status $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  uplevel 1 $script
+  dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+  }
+}
+
+# Each new cell starts at the mean of the pins that it joins, new cells after old ones, and only new
+# cells move in legalisation; the cells of 1.0 stay locked where they are.
+proc joined_points {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^clknet|^net_scan|scan_en} [$net getName]]} continue
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst ne $inst && [$other_inst isPlaced]} {
+        lappend points [$other_inst getLocation]
+      }
+    }
+  }
+  return $points
+}
+foreach round {1 2 3} {
+  foreach inst $added {
+    set points [joined_points $inst]
+    if {![llength $points]} continue
+    set x 0
+    set y 0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+    $inst setPlacementStatus PLACED
+  }
+}
+with_start_cells_locked $start_cells detailed_placement
+moved_cells $start_cells "the first legalisation"
+
+# SCAN
+# Each new flop goes into the chain just ahead of the nearest flop on its own clock leaf, so the
+# chains stay in their domain; the flop's output drives the next scan input, as elsewhere.
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+set stitched {}
+foreach flop $new_flops {
+  set leaf [[$flop findITerm CLK] getNet]
+  set best "NULL"
+  foreach iterm [$leaf getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $flop || $other in $new_flops || ![string match SDFH* [[$other getMaster] getName]]} continue
+    if {$best eq "NULL" || [distance $flop $other] < [distance $flop $best]} {
+      set best $other
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco: no scan flop of 1.0 on the clock leaf of [$flop getName]"
+  }
+  set scan_in [[$best findITerm SI] getNet]
+  [$best findITerm SI] disconnect
+  [$flop findITerm SI] connect $scan_in
+  [$best findITerm SI] connect [[$flop findITerm QN] getNet]
+  lappend stitched [list [$flop getName] [$best getName] [$scan_in getName]]
+  puts "eco: scan flop [$flop getName] stitched ahead of [$best getName]"
+}
+
+# CHANGED NETS
+proc changed_nets {start_cells} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+set touched [changed_nets $start_cells]
+foreach name [concat $rewired [lmap entry $stitched { lindex $entry 2 }]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+foreach entry $removed_inputs {
+  set net [$block findNet $entry]
+  if {$net ne "NULL"} {
+    dict set touched $entry $net
+  }
+}
+
+# TIMING ON THE NEW PATHS
+# Only new cells may change: every cell of 1.0 is kept as it is while setup and hold are repaired on
+# the global routes of the new nets and the routed wires of the rest.
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+set kept {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
+with_start_cells_locked $start_cells {
+  repair_timing -setup -setup_margin 5 -skip_pin_swap
+  repair_timing -hold -hold_margin 10 -skip_pin_swap
+}
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
+moved_cells $start_cells "repair"
+
+# ROUTING
+global_route -start_incremental
+with_start_cells_locked $start_cells detailed_placement
+moved_cells $start_cells "the second legalisation"
+set touched [dict merge $touched [changed_nets $start_cells]]
+dict for {name net} $touched {
+  if {[$block findNet $name] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+moved_cells $start_cells "filling"
+set report_dir [file dirname $::env(DB_OUT)]
+detailed_route -bottom_routing_layer M1 -top_routing_layer $top_routing_layer -output_drc $report_dir/eco_drc.rpt -verbose 1
+
+# RECORD
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} continue
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict get $start_cells $name] ne $now} {
+    puts "eco: cell $name of 1.0 changed or moved: [dict get $start_cells $name] to $now"
+    incr moved
+  }
+}
+set record [open $report_dir/eco_record.txt w]
+set added_count 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    incr added_count
+  }
+}
+puts $record "cells added $added_count"
+puts $record "cells removed [llength $removed]"
+puts $record "cells of 1.0 changed or moved $moved"
+puts $record "nets routed again [dict size $touched]"
+foreach entry $removed {
+  puts $record "removed [lindex $entry 0] [lindex $entry 1]"
+}
+foreach entry $stitched {
+  puts $record "scan [lindex $entry 0] ahead of [lindex $entry 1]"
+}
+close $record
+if {$moved} {
+  error "eco: $moved cells of 1.0 changed or moved"
+}
+
+# CHECKS
+detailed_route -check_only -output_drc $report_dir/eco_final_drc.rpt
+set violations [routing_violations $report_dir/eco_final_drc.rpt]
+puts "eco: $violations routing violations"
+if {$violations != 0} {
+  error "eco: the routed layout breaks the rules in $violations places ($report_dir/eco_final_drc.rpt)"
+}
+check_antennas
+check_supplies
+
+# OUTPUTS
+set stem [file rootname $::env(DB_OUT)]
+write_db $::env(DB_OUT)
+write_def $stem.def
+write_verilog $stem.v
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+write_spef $stem.spef
+foreach mode $modes {
+  set_mode $mode
+  puts "eco: $mode"
+  report_worst_slack -max
+  report_worst_slack -min
+}

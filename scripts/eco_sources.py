@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+TREES = ["rtl", "model", "tb", "designs"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="A copy of the sources with the ECO's patches applied")
+    parser.add_argument("--out", required=True, help="folder of the copy, emptied first")
+    parser.add_argument("--design", required=True, help="the design JSON, as patched in the copy, to rewrite for it")
+    parser.add_argument("--design-out", required=True)
+    parser.add_argument("patches", nargs="+")
+    arguments = parser.parse_args()
+
+    out = Path(arguments.out)
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    for tree in TREES:
+        shutil.copytree(tree, out / tree)
+
+    # PATCHES
+    # Each must apply exactly: no fuzz, no offset guesses into other code, nothing left over.
+    for patch in arguments.patches:
+        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch",
+                                 "-d", str(out), "-i", str(Path(patch).resolve())],
+                                capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0:
+            print(result.stderr, end="", file=sys.stderr)
+            sys.exit(f"eco_sources: {patch} does not apply")
+    rejects = sorted(str(path) for path in out.rglob("*.rej")) + sorted(str(path) for path in out.rglob("*.orig"))
+    if rejects:
+        sys.exit(f"eco_sources: left over from patching: {rejects}")
+
+    # DESIGN
+    # The same design, bench and runs, with every source file taken from the copy.
+    design = json.loads((out / arguments.design).read_text())
+    prefix = out.as_posix().rstrip("/") + "/"
+
+    def moved(path):
+        if any(path.startswith(tree + "/") for tree in TREES):
+            copy = prefix + path
+            if not Path(copy).exists():
+                sys.exit(f"eco_sources: {copy} is missing")
+            return copy
+        return path
+
+    design["files"] = [moved(path) for path in design["files"]]
+    design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+    design["model"] = moved(design["model"])
+    Path(arguments.design_out).write_text(json.dumps(design, indent=2) + "\n")
+    print(f"eco_sources: {len(arguments.patches)} patches applied in {out}; design in {arguments.design_out}")
+
+
+if __name__ == "__main__":
+    main()
