@@ -108,6 +108,31 @@ make all passed on the same layouts. Before that, a trial ``--release`` run of t
 run 009's layout in the working checkout had passed (SIGNOFF PASS, 29 passed), which showed no
 release bar beyond the whole sign-off's.
 
+Layout hashes
+-------------
+
+The release build's final layouts, for comparing a later rebuild. The DEF is written by the final
+stage and repeats byte for byte. The GDS holds its write time in the library and structure
+headers, so its file hash differs between builds; ``scripts/gds_digest.py`` also gives the hash
+with those time stamps zeroed, which a rebuild repeats (the partition's GDS streamed again in the
+working build on 2026-12-25 gave a new file hash and the same hash without write times).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``lsched_port/6_final.def``
+     - 361f66ada10eb9f03d6dd43c079ed1b53cb3250b6dcd93793de069072300af19
+   * - ``lsched_top/6_final.def``
+     - f473997ad01804380c9087a10f9ebed41df226093cb0f7a3e14cdd75e0d467e5
+   * - ``lsched_port/6_final.gds``
+     - bb712b5caaf1e3055a4f80fd504c35859a4172f258ac10f9aa7969d221f1f443 (file),
+       a03e8a67590e228f64bff0328a120103f4db2af1a77b964aa23439dca7fe4dc9 (without write times)
+   * - ``lsched_top/6_final.gds``
+     - 2d2c56f78145a2d5097d2846ddd2da27c60cee2c983d428d175870df9d2ee4b1 (file),
+       bda10f9c8c67b76660483829c8971fe8a59c19af1e96e2b046d8020fc5b8c3de (without write times)
+
 The release runs
 ----------------
 
