@@ -16,6 +16,9 @@ MASK = (1 << WIDTH) - 1
 # A net reused from the routed database must switch in at least this share of the patterns both
 # ways; rarer functions (a wide decode, say) can collide by chance and are copied instead.
 ENTROPY_SHARE = 0.02
+# A net is taken from the routed netlist only where both cones have the same leaves, at most this
+# many, and agree on every assignment of them.
+EXACT_LEAVES = 13
 FUNCTIONAL_CONSTANTS = {"scan_en": 0, "test_mode": 0}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
 CLOCK_NET = re.compile(r"^(clknet_|clkbuf_|clk_core|m_axis_aclk|hclk|scan_clk|clk_a|clk_b|rx_clk)")
@@ -127,22 +130,22 @@ def compile_function(text):
     if position != len(tokens):
         raise QueryError(f"unparsed function {text!r}")
 
-    def evaluate(node, values):
+    def evaluate(node, values, mask):
         kind = node[0]
         if kind == "pin":
             return values[node[1]]
         if kind == "const":
-            return MASK if node[1] else 0
+            return mask if node[1] else 0
         if kind == "not":
-            return MASK ^ evaluate(node[1], values)
-        left, right = evaluate(node[1], values), evaluate(node[2], values)
+            return mask ^ evaluate(node[1], values, mask)
+        left, right = evaluate(node[1], values, mask), evaluate(node[2], values, mask)
         if kind == "and":
             return left & right
         if kind == "or":
             return left | right
         return left ^ right
 
-    return lambda values: evaluate(tree, values)
+    return lambda values, mask=MASK: evaluate(tree, values, mask)
 
 
 # NETLIST GRAPH
@@ -256,41 +259,103 @@ class Signatures:
         return self.functions[key]
 
     def value(self, net):
+        return self.evaluate(net, self.values, lambda key: leaf_value(key), MASK)
+
+    def evaluate(self, net, values, leaf, mask):
+        """The value of net, with leaf(key) giving each leaf's value; values is the memo."""
         if net is None or net == "1'b0":
             return 0
         if net == "1'b1":
-            return MASK
+            return mask
         stack = [net]
         while stack:
             current = stack[-1]
-            if current in self.values:
+            if current in values:
                 stack.pop()
                 continue
             base = current.split("[")[0]
+            if current in ("1'b0", "1'b1"):
+                values[current] = mask if current == "1'b1" else 0
+                stack.pop()
+                continue
             if current in FUNCTIONAL_CONSTANTS or base in FUNCTIONAL_CONSTANTS:
-                self.values[current] = MASK if FUNCTIONAL_CONSTANTS.get(current, FUNCTIONAL_CONSTANTS.get(base)) else 0
+                values[current] = mask if FUNCTIONAL_CONSTANTS.get(current, FUNCTIONAL_CONSTANTS.get(base)) else 0
                 stack.pop()
                 continue
             if current in self.leaf_of:
-                self.values[current] = leaf_value(self.leaf_of[current])
+                values[current] = leaf(self.leaf_of[current])
                 stack.pop()
                 continue
             driver = self.netlist.driver.get(current)
             if driver is None:
-                self.values[current] = 0
+                values[current] = 0
                 stack.pop()
                 continue
             name, pin = driver
             cell, bits = self.netlist.instances[name]
-            inputs = {bit: net for bit, net in bits.items() if self.netlist.cells[cell]["pins"].get(bit) != "output"}
-            missing = [n for n in inputs.values() if n is not None and n not in self.values]
+            inputs = {bit: n for bit, n in bits.items() if self.netlist.cells[cell]["pins"].get(bit) != "output"}
+            missing = [n for n in inputs.values() if n is not None and n not in values]
             if missing:
                 stack.extend(missing)
                 continue
-            values = {bit: self.values.get(n, 0) if n is not None else 0 for bit, n in inputs.items()}
-            self.values[current] = self.function_of(cell, pin)(values)
+            pins = {bit: values.get(n, 0) if n is not None else 0 for bit, n in inputs.items()}
+            values[current] = self.function_of(cell, pin)(pins, mask)
             stack.pop()
-        return self.values[net]
+        return values[net]
+
+    def support(self, net, limit):
+        """The leaves of net's cone, or None where there are more than limit."""
+        found = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            base = current.split("[")[0]
+            if current in ("1'b0", "1'b1") or current in FUNCTIONAL_CONSTANTS or base in FUNCTIONAL_CONSTANTS:
+                continue
+            if current in self.leaf_of:
+                found.add(self.leaf_of[current])
+                if len(found) > limit:
+                    return None
+                continue
+            driver = self.netlist.driver.get(current)
+            if driver is None:
+                continue
+            cell, bits = self.netlist.instances[driver[0]]
+            stack.extend(n for bit, n in bits.items() if self.netlist.cells[cell]["pins"].get(bit) != "output")
+        return frozenset(found)
+
+
+def exactly_equal(new, new_net, old, old_net):
+    """Both nets over every assignment of their leaves, where both cones have the same few leaves."""
+    leaves = new.support(new_net, EXACT_LEAVES)
+    if leaves is None or leaves != old.support(old_net, EXACT_LEAVES):
+        return False
+    order = sorted(leaves)
+    width = 1 << len(order)
+    mask = (1 << width) - 1
+    columns = {}
+    for index, key in enumerate(order):
+        column = 0
+        for row in range(width):
+            if (row >> index) & 1:
+                column |= 1 << row
+        columns[key] = column
+    return new.evaluate(new_net, {}, columns.__getitem__, mask) == old.evaluate(old_net, {}, columns.__getitem__, mask)
+
+
+def structural_constant(netlist, net):
+    if net in ("1'b0", "1'b1"):
+        return int(net[-1])
+    driver = netlist.driver.get(net)
+    if driver is None:
+        return None
+    cell, bits = netlist.instances[driver[0]]
+    function = netlist.cells[cell]["functions"].get(driver[1], "")
+    return int(function) if function in ("0", "1") else None
 
 
 def switching(value):
@@ -436,9 +501,10 @@ def main():
                     raise QueryError(f"leaf {leaf} has no net in the routed netlist")
                 return {"old": routed_net}
             return {"old": routed.resolve(leaf)}
-        if value in (0, MASK):
-            return {"constant": 1 if value else 0}
-        if value in by_value:
+        constant = structural_constant(synth, net)
+        if constant is not None:
+            return {"constant": constant}
+        if value in by_value and exactly_equal(new, net, old, by_value[value]):
             return {"old": by_value[value]}
         name, pin = synth.driver[net]
         if name not in copied:

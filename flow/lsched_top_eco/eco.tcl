@@ -318,8 +318,111 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 moved_cells $start_cells "filling"
+
+# HELD WIRES
+# The router loads the wires already routed and may move them to make way, and it renews the metal
+# patches of every net that it holds as routed. Each net of 1.0 that the change leaves alone is made
+# special for the route, with its wires and vias copied as special shapes, so that the router takes
+# them as fixed; the copies go once the route is done, and the net's own wires were never touched.
+# Nets with wire on the lower layers over or beside a new cell stay free, since a held wire there
+# would short or crowd the new cell's pins; they are routed again with the changed nets.
+proc new_cell_bins {start_cells margin bin} {
+  set bins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $start_cells [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                   [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    for {set i [expr {[lindex $area 0] / $bin}]} {$i <= [lindex $area 2] / $bin} {incr i} {
+      for {set j [expr {[lindex $area 1] / $bin}]} {$j <= [lindex $area 3] / $bin} {incr j} {
+        dict lappend bins $i,$j $area
+      }
+    }
+  }
+  return $bins
+}
+
+proc near_new_cell {bins bin x0 y0 x1 y1} {
+  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+      if {![dict exists $bins $i,$j]} continue
+      foreach area [dict get $bins $i,$j] {
+        lassign $area ax0 ay0 ax1 ay1
+        if {$x0 <= $ax1 && $ax0 <= $x1 && $y0 <= $ay1 && $ay0 <= $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc hold_wires {touched start_cells} {
+  set bin [dbu 5.0]
+  set bins [new_cell_bins $start_cells [dbu 1.0] $bin]
+  set lower {M1 M2 M3 V0 V1 V2}
+  set held {}
+  set freed {}
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+    set near 0
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer in $lower && [near_new_cell $bins $bin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      lappend freed [$net getName]
+      continue
+    }
+    set copy [odb::dbSWire_create $net ROUTED]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $copy $via $x $y NONE
+      } else {
+        odb::dbSBox_create $copy [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $net setSpecial
+    lappend held $net $copy
+  }
+  puts "eco: [expr {[llength $held] / 2}] nets of 1.0 held as special wires for the route, [llength $freed] beside new cells free"
+  return [list $held $freed]
+}
+
+proc release_wires {held} {
+  foreach {net copy} $held {
+    odb::dbSWire_destroy $copy
+    $net clearSpecial
+  }
+}
+
 set report_dir [file dirname $::env(DB_OUT)]
+lassign [hold_wires $touched $start_cells] held freed
+foreach name $freed {
+  dict set touched $name [$block findNet $name]
+}
 detailed_route -bottom_routing_layer M1 -top_routing_layer $top_routing_layer -output_drc $report_dir/eco_drc.rpt -verbose 1
+release_wires $held
 
 # RECORD
 set moved 0
