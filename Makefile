@@ -284,8 +284,8 @@ pictures: $(PORT)/6_final.odb $(TOP)/6_final.odb
 	  openroad -exit -no_init flow/picture.tcl > $(TOP)/logs/picture.log 2>&1
 
 # OWN CHECKS, HAND-OFF, SWITCHING TEST AND PROTOCOL MODELS
+include scripts/eco.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/switch.mk
-include scripts/eco.mk
 include model/murphi/model.mk

@@ -50,10 +50,10 @@ Method
    ``u_sched.late_sign``, ``u_regs.irq_status[24:17]``, ``u_regs.irq_enable[24:17]``) and 10
    changed ones (``u_regs.bus_rdata[31:24]``, ``u_regs.bus_rdata[0]`` and ``u_regs.irq_level``),
    and any other result stops it.
-3. For each new or changed register the query walks the new netlist back from its data input. A
-   net whose values equal those of a net of the routed netlist, and which switches in at least 2%
-   of the patterns each way, is taken from the routed netlist; every other gate is copied. Gate
-   and net names of the copy are new. Sign-off's equivalence check proves the result.
+3. For each new or changed register the query copies its cone from the new netlist, down to the
+   leaves that the routed netlist has by name (register outputs, ports, macro outputs). Gate and
+   net names of the copy are new. A constant must come from a tie cell or a constant in the
+   netlist, never from the patterns alone. Sign-off's equivalence check proves the result.
 4. The stage script (``flow/lsched_top_eco/eco.tcl``) reads ``build/lsched_top/6_final.odb``,
    takes out the fillers, adds the copied gates and the new flops as scan flops, and moves the
    changed registers' data inputs. Gates of 1.0 left with no load are removed, back through their
@@ -65,7 +65,11 @@ Method
 6. Setup and hold are repaired on the new nets alone, on global routes, with every cell and every
    other net of 1.0 held, so that only new cells are sized or buffered. The changed nets are
    routed again (incremental global route, detailed route), the fillers go back, and the stage
-   stops on a routing violation or on any 1.0 cell that moved or changed.
+   stops on a routing violation or on any 1.0 cell that moved or changed. During the detailed
+   route every untouched net of 1.0 is held as special wires (a copy of its own wires), since the
+   router otherwise moves neighbours and renews the metal patches of every net that it loads. Nets
+   with wire on M1 to M3 over or beside a new cell are left free, because a held wire there shorts
+   or crowds the new cell's pins.
 7. The stage writes its database, DEF, netlist and SPEF under ``build/lsched_top_eco``, and
    ``make lsched_top_eco`` streams the GDS. The partitions are untouched, and the ECO'd top reads
    the 1.0 partition database and views.

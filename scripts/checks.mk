@@ -233,14 +233,15 @@ check-reset-x-refuses: tests/cases/reset_x_bad.py
 	grep -m 3 "RESET-X unknown" $(CHECKS)/bad/check_reset_x.log
 
 # SIGN-OFF
-# Each level in turn, the partition first and one whole sign-off at a time, then every own check.
-# Only SIGNOFF PASS at both levels and no failed check passes. SIGNOFF_ARGS (such as --only lock)
+# Each level in turn, the partition first and one whole sign-off at a time, then the ECO of release
+# 1.1, then every own check on 1.0 and on the ECO'd top. Only SIGNOFF PASS at every level and no
+# failed check passes. SIGNOFF_ARGS (such as --only lock)
 # serves a quick trial of the target, which then cannot pass.
 SIGNOFF_ARGS ?=
-signoff: $(PORT_FINAL).def $(PORT_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).gds
+signoff: $(PORT_FINAL).def $(PORT_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).gds $(ECO)/lsched_top.json $(ECO_TOP)/6_final.gds
 	@mkdir -p $(CHECKS)
 	status=0; \
-	for level in lsched_port lsched_top; do \
+	for level in lsched_port lsched_top lsched_top_eco; do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) > $(CHECKS)/signoff_$$level.log 2>&1 || status=1; \
 	  verdict=$$(grep -E "^SIGNOFF (PASS|FAIL)" $(CHECKS)/signoff_$$level.log | tail -1); \
 	  echo "$$level: $${verdict:-no verdict}"; \
@@ -253,4 +254,5 @@ signoff: $(PORT_FINAL).def $(PORT_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).gds
 	    echo "$$check: FAIL (see $(CHECKS)/$$check.log)"; status=1; \
 	  fi; \
 	done; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-checks || status=1; \
 	exit $$status

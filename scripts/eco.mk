@@ -12,7 +12,7 @@ ECO_QUERY_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach file,AO_$(flavour)_SS
   INVBUF_$(flavour)_SS_nldm_220122.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
   SEQ_$(flavour)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(file))) $(TOP_MACRO_LIBS)
 
-.PHONY: eco-removed eco-src eco-synth eco-query lsched_top_eco lsched_top_eco-eco lsched_top_eco-gds clean-lsched_top_eco
+.PHONY: eco-checks eco-removed eco-src eco-synth eco-query lsched_top_eco lsched_top_eco-eco lsched_top_eco-gds clean-lsched_top_eco
 
 lsched_top_eco: lsched_top_eco-gds
 eco-src: $(ECO)/lsched_top.json
@@ -69,3 +69,22 @@ clean-lsched_top_eco:
 # committed, and sign-off fails where it lists a cell that stayed or misses one that went.
 eco-removed: $(ECO_TOP)/6_final.odb scripts/eco_removed.py
 	python3 -B scripts/eco_removed.py $(ECO_TOP)/eco_record.txt signoff/lsched_top_eco.removed.toml
+
+# OWN CHECKS OF THE ECO'D TOP
+# The same checks on the ECO'd top, with the 1.0 partition, in a folder of their own; the four-state
+# reset run takes the patched RTL.
+ECO_CHECKS := $(BUILD)/checks_eco
+ECO_CHECK_NAMES := check-clocks check-flat-timing check-vt check-floorplan check-scan check-reset-x check-exceptions
+
+eco-checks: $(ECO_TOP)/6_final.odb
+	@mkdir -p $(ECO_CHECKS)
+	status=0; \
+	for check in $(ECO_CHECK_NAMES); do \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check TOP_FINAL=$(ECO_TOP)/6_final \
+	      CHECKS=$(ECO_CHECKS) TOP_RTL="$(ECO_TOP_RTL)" > $(ECO_CHECKS)/$$check.log 2>&1; then \
+	    echo "lsched_top_eco $$check: pass"; \
+	  else \
+	    echo "lsched_top_eco $$check: FAIL (see $(ECO_CHECKS)/$$check.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

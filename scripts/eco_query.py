@@ -13,12 +13,6 @@ from scan_bench import TOKEN, NetlistError, read_netlist  # noqa: E402
 
 WIDTH = 8192
 MASK = (1 << WIDTH) - 1
-# A net reused from the routed database must switch in at least this share of the patterns both
-# ways; rarer functions (a wide decode, say) can collide by chance and are copied instead.
-ENTROPY_SHARE = 0.02
-# A net is taken from the routed netlist only where both cones have the same leaves, at most this
-# many, and agree on every assignment of them.
-EXACT_LEAVES = 13
 FUNCTIONAL_CONSTANTS = {"scan_en": 0, "test_mode": 0}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
 CLOCK_NET = re.compile(r"^(clknet_|clkbuf_|clk_core|m_axis_aclk|hclk|scan_clk|clk_a|clk_b|rx_clk)")
@@ -303,49 +297,6 @@ class Signatures:
             stack.pop()
         return values[net]
 
-    def support(self, net, limit):
-        """The leaves of net's cone, or None where there are more than limit."""
-        found = set()
-        seen = set()
-        stack = [net]
-        while stack:
-            current = stack.pop()
-            if current is None or current in seen:
-                continue
-            seen.add(current)
-            base = current.split("[")[0]
-            if current in ("1'b0", "1'b1") or current in FUNCTIONAL_CONSTANTS or base in FUNCTIONAL_CONSTANTS:
-                continue
-            if current in self.leaf_of:
-                found.add(self.leaf_of[current])
-                if len(found) > limit:
-                    return None
-                continue
-            driver = self.netlist.driver.get(current)
-            if driver is None:
-                continue
-            cell, bits = self.netlist.instances[driver[0]]
-            stack.extend(n for bit, n in bits.items() if self.netlist.cells[cell]["pins"].get(bit) != "output")
-        return frozenset(found)
-
-
-def exactly_equal(new, new_net, old, old_net):
-    """Both nets over every assignment of their leaves, where both cones have the same few leaves."""
-    leaves = new.support(new_net, EXACT_LEAVES)
-    if leaves is None or leaves != old.support(old_net, EXACT_LEAVES):
-        return False
-    order = sorted(leaves)
-    width = 1 << len(order)
-    mask = (1 << width) - 1
-    columns = {}
-    for index, key in enumerate(order):
-        column = 0
-        for row in range(width):
-            if (row >> index) & 1:
-                column |= 1 << row
-        columns[key] = column
-    return new.evaluate(new_net, {}, columns.__getitem__, mask) == old.evaluate(old_net, {}, columns.__getitem__, mask)
-
 
 def structural_constant(netlist, net):
     if net in ("1'b0", "1'b1"):
@@ -356,11 +307,6 @@ def structural_constant(netlist, net):
     cell, bits = netlist.instances[driver[0]]
     function = netlist.cells[cell]["functions"].get(driver[1], "")
     return int(function) if function in ("0", "1") else None
-
-
-def switching(value):
-    ones = bin(value).count("1")
-    return min(ones, WIDTH - ones) >= ENTROPY_SHARE * WIDTH
 
 
 def register_inputs(netlist, name):
@@ -468,20 +414,11 @@ def main():
                 if pins.get(bit.split("[")[0]) == "input" and new.value(net) != old.value(routed_bits.get(bit)):
                     raise QueryError(f"macro input {name}/{bit} changes; the stage copies register cones only")
 
-    # REUSABLE NETS
-    # Nets of the routed netlist by value; clock nets and constant-like nets are never reused.
-    by_value = {}
-    for net in routed.driver:
-        if CLOCK_NET.match(net):
-            continue
-        value = old.value(net)
-        if switching(value):
-            by_value.setdefault(value, net)
-    for net, leaf in old.leaf_of.items():
-        value = old.value(net)
-        by_value[value] = net
-
     # CONES
+    # Each cone is copied whole from the new netlist down to its leaves, which the routed netlist has
+    # by name. A trial that took inner nets of 1.0 where they agreed on every assignment of their
+    # leaves saved 53 gates, but sign-off's equivalence check then failed on the nine registers
+    # whose cones they fed.
     copied = {}
     new_nets = {}
     connections = []
@@ -489,7 +426,6 @@ def main():
     def token(net):
         if net is None:
             return None
-        value = new.value(net)
         if net in new.leaf_of:
             leaf = new.leaf_of[net]
             if "/" in leaf:
@@ -504,8 +440,6 @@ def main():
         constant = structural_constant(synth, net)
         if constant is not None:
             return {"constant": constant}
-        if value in by_value and exactly_equal(new, net, old, by_value[value]):
-            return {"old": by_value[value]}
         name, pin = synth.driver[net]
         if name not in copied:
             cell, bits = synth.instances[name]

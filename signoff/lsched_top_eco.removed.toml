@@ -1,9 +1,13 @@
 # Written by scripts/eco_removed.py from the ECO stage's record (make eco-removed).
-# Gates of 1.0 that the change leaves without a load: 38.
+# Gates of 1.0 that the change leaves without a load: 42.
 [frozen]
 except = [
   "_30304_",  # OA332x1_ASAP7_75t_R
   "_30305_",  # OA332x1_ASAP7_75t_R
+  "_30311_",  # OA22x2_ASAP7_75t_R
+  "_30312_",  # OA332x1_ASAP7_75t_R
+  "_30313_",  # OA22x2_ASAP7_75t_R
+  "_30314_",  # OA332x1_ASAP7_75t_R
   "_30316_",  # AO332x1_ASAP7_75t_R
   "_30319_",  # OA332x1_ASAP7_75t_R
   "_30320_",  # INVx1_ASAP7_75t_R
