@@ -1,7 +1,7 @@
 module lsched_tb;
 
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 100fs;
 
   import lsched_model_pkg::*;
   import lsched_tb_pkg::*;
@@ -27,13 +27,21 @@ module lsched_tb;
 
   real clk_a_high;
 
+  // Phases are drawn and compared in whole steps of the 100 fs time precision
+  localparam real STEPS_PER_NS = 10000.0;
+
+  function automatic longint steps(real ns);
+    return longint'(ns * STEPS_PER_NS);
+  endfunction
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_a_period)) clk_a_period = 0.943;
     void'($urandom(seed));
-    // the high phase is rounded down to the picosecond, so it is never wider than half the period
-    clk_a_high = $floor(clk_a_period * 500.0) / 1000.0;
+    // Half the period rounded down to the 100 fs step, never wider than half. The guard keeps the binary value of 0.943
+    // from rounding down to 471.4 ps.
+    clk_a_high = $floor(clk_a_period * STEPS_PER_NS / 2.0 + 1.0e-6) / STEPS_PER_NS;
     core_period_ns = clk_a_period;
   end
 
@@ -398,9 +406,15 @@ module lsched_tb;
   endtask
 
   // clk_core is the selected source itself, so m_axis_aclk is high in the middle of its high phases and low in the middle
-  // of its low phases
+  // of its low phases, and each of its phases is as wide as the source draws it, to the step
   task automatic check_clock_phase(bit clock_b);
     int wrong;
+    int widths_wrong;
+    real high_ns;
+    real low_ns;
+    realtime edge_at;
+    real width;
+    string seen;
     wrong = 0;
     repeat (8) begin
       if (clock_b) @(posedge clk_b);
@@ -414,6 +428,31 @@ module lsched_tb;
     end
     if (wrong > 0)
       report_error($sformatf("m_axis_aclk is not in phase with %s in %0d of 16 half periods", clock_b ? "clk_b" : "clk_a", wrong));
+
+    high_ns = clock_b ? CLK_B_PERIOD / 2.0 : clk_a_high;
+    low_ns = clock_b ? CLK_B_PERIOD / 2.0 : clk_a_period - clk_a_high;
+    widths_wrong = 0;
+    seen = "";
+    @(posedge m_axis_aclk);
+    repeat (8) begin
+      edge_at = $realtime;
+      @(negedge m_axis_aclk);
+      width = $realtime - edge_at;
+      if (steps(width) != steps(high_ns)) begin
+        widths_wrong++;
+        seen = $sformatf("%s high %0.4f ns", seen, width);
+      end
+      edge_at = $realtime;
+      @(posedge m_axis_aclk);
+      width = $realtime - edge_at;
+      if (steps(width) != steps(low_ns)) begin
+        widths_wrong++;
+        seen = $sformatf("%s low %0.4f ns", seen, width);
+      end
+    end
+    if (widths_wrong > 0)
+      report_error($sformatf("m_axis_aclk phases on %s are not %0.4f ns high and %0.4f ns low in %0d of 16:%s",
+                             clock_b ? "clk_b" : "clk_a", high_ns, low_ns, widths_wrong, seen));
   endtask
 
   // Power-on: every reset together at its minimum length, with every clock running
@@ -609,10 +648,15 @@ module lsched_tb;
     if (u_sink.line_gap_max > 12) report_error($sformatf("line_gap %0d is over 12", u_sink.line_gap_max));
   endtask
 
+  // Switches clk_core's source and holds the sink's record of m_axis_aclk phases, kept since the test restarted it, to half a
+  // clk_a period as drawn
   task automatic select_clock(bit clock_b);
     clk_sel = clock_b;
     #200.0;
     core_period_ns = clock_b ? CLK_B_PERIOD : clk_a_period;
+    if (steps(u_sink.narrowest_high) < steps(clk_a_high) || steps(u_sink.narrowest_low) < steps(clk_a_high))
+      report_error($sformatf("after the switch to %s an m_axis_aclk phase is narrower than %0.4f ns: high %0.4f ns, low %0.4f ns",
+                             clock_b ? "clk_b" : "clk_a", clk_a_high, u_sink.narrowest_high, u_sink.narrowest_low));
   endtask
 
   task automatic check_clock_status(bit clock_b);
@@ -717,9 +761,9 @@ module lsched_tb;
              u_sink.intervals_measured);
     if (u_sink.line_cycles_max > 972) report_error($sformatf("line_cycles %0d is over 972", u_sink.line_cycles_max));
     if (u_sink.line_gap_max > 12) report_error($sformatf("line_gap %0d is over 12", u_sink.line_gap_max));
-    $display("narrowest m_axis_aclk phases: high %0.3f ns, low %0.3f ns", u_sink.narrowest_high, u_sink.narrowest_low);
-    if (u_sink.narrowest_high < 0.4705 || u_sink.narrowest_low < 0.4705)
-      report_error("an m_axis_aclk phase is narrower than 471 ps");
+    $display("narrowest m_axis_aclk phases: high %0.4f ns, low %0.4f ns", u_sink.narrowest_high, u_sink.narrowest_low);
+    if (steps(u_sink.narrowest_high) < steps(clk_a_high) || steps(u_sink.narrowest_low) < steps(clk_a_high))
+      report_error($sformatf("an m_axis_aclk phase is narrower than half a clk_a period, %0.4f ns", clk_a_high));
   endtask
 
   // Random ready on camera 7 (the farthest port), then a 12 us stall in mid-line

@@ -7,15 +7,15 @@ module lsched_tb_switch_check (
 );
 
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 100fs;
 
   import lsched_model_pkg::*;
   import lsched_tb_pkg::*;
 
-  // The bench draws clk_a's high phase rounded down to its 1 ps step (471 ps), so the limit of half a
-  // clk_a period is taken one step lower.
+  // Half a clk_a period, held exactly: the bench draws both phases of clk_a at 471.5 ps on its 100 fs step
   localparam real HALF_CLK_A_NS = 0.4715;
-  localparam real LIMIT_NS = HALF_CLK_A_NS - 0.001;
+  localparam real STEPS_PER_NS = 10000.0;
+  localparam longint LIMIT_STEPS = longint'(HALF_CLK_A_NS * STEPS_PER_NS);
   localparam int SWITCHES = 4;
   localparam int PULSES_MIN = 1000;
   localparam realtime HANDOVER_NS = 100.0;
@@ -48,15 +48,17 @@ module lsched_tb_switch_check (
       level = 1'bx;
     endfunction
 
-    // Width in whole picoseconds of the phase that this edge ends, or -1 where it is not a whole pulse
+    // Width in whole 100 fs steps of the phase that this edge ends, or -1 where it is not a whole pulse
     function real take(logic value);
       real width;
+      longint width_steps;
       width = -1.0;
       if (value !== 1'b0 && value !== 1'b1) begin
         unknowns++;
         if (unknowns <= 3) report_error($sformatf("%s is unknown at %0.3f ns", name, $realtime));
       end else if (level === 1'b1 || level === 1'b0) begin
-        width = real'(longint'(($realtime - last_edge) * 1000.0)) / 1000.0;
+        width_steps = longint'(($realtime - last_edge) * STEPS_PER_NS);
+        width = real'(width_steps) / STEPS_PER_NS;
         if (level) begin
           highs++;
           if (width < narrowest_high) begin
@@ -70,8 +72,8 @@ module lsched_tb_switch_check (
             narrowest_low_at = last_edge;
           end
         end
-        if (width < LIMIT_NS)
-          report_error($sformatf("%s: %s pulse of %0.3f ns from %0.3f ns is narrower than %0.4f ns", name,
+        if (width_steps < LIMIT_STEPS)
+          report_error($sformatf("%s: %s pulse of %0.4f ns from %0.4f ns is narrower than %0.4f ns", name,
                                  level ? "high" : "low", width, last_edge, HALF_CLK_A_NS));
       end
       level = value;
@@ -80,12 +82,12 @@ module lsched_tb_switch_check (
     endfunction
 
     function bit whole();
-      return highs >= PULSES_MIN && lows >= PULSES_MIN && unknowns == 0 && narrowest_high >= LIMIT_NS &&
-             narrowest_low >= LIMIT_NS;
+      return highs >= PULSES_MIN && lows >= PULSES_MIN && unknowns == 0 &&
+             longint'(narrowest_high * STEPS_PER_NS) >= LIMIT_STEPS && longint'(narrowest_low * STEPS_PER_NS) >= LIMIT_STEPS;
     endfunction
 
     function void summary();
-      $display("SWITCH pulses %s: %0d high, %0d low, narrowest high %0.3f ns from %0.1f ns, narrowest low %0.3f ns from %0.1f ns",
+      $display("SWITCH pulses %s: %0d high, %0d low, narrowest high %0.4f ns from %0.1f ns, narrowest low %0.4f ns from %0.1f ns",
                name, highs, lows, narrowest_high, narrowest_high_at, narrowest_low, narrowest_low_at);
     endfunction
   endclass
@@ -146,7 +148,7 @@ module lsched_tb_switch_check (
     string misses;
     misses = "";
     foreach (switch_at[i])
-      $display("SWITCH %0d at %0.1f ns: %s, clk_core stopped low for %0.3f ns", i + 1, switch_at[i],
+      $display("SWITCH %0d at %0.1f ns: %s, clk_core stopped low for %0.4f ns", i + 1, switch_at[i],
                switch_to[i] ? "r1 to r2" : "r2 to r1", stopped[i]);
     at_mux.summary();
     at_port.summary();
