@@ -27,11 +27,16 @@ switch_files = $(foreach model,$(SWITCH_KIT_MODELS),$(CHECK_SIM_LIBRARY) $(model
 # $(call switch_sim,FOLDER,TOP,SECONDS): the run alone, its log in FOLDER/run.log
 switch_sim = timeout $3 $(call CHECK_SIM_RUN,$1/files.f,$2) +test=switch_workload > $1/run.log 2>&1
 
-# $(call switch_judge,LOG): passes only on a whole run, with the bench's verdict and the checker's, four
-# switches or more, both pulse records, every camera's rows and no error line
+# The four switches in the cameras' lines and eight that wait for their landings inside the passes.
+SWITCH_COUNT := 12
+
+# $(call switch_judge,LOG): passes only on a whole run, with the bench's verdict and the checker's, every
+# switch measured at the mux and landed where it waited to, both pulse records, every camera's rows and no
+# error line
 switch_judge = grep "^SWITCH " $1 && grep -q "^BENCH PASS" $1 && grep -q "^SWITCH PASS" $1 && ! grep -q "ERROR" $1 \
-  && [ $$(grep -c "^SWITCH [0-9]* at " $1) -ge 4 ] && [ $$(grep -c "^SWITCH pulses " $1) -eq 2 ] \
-  && [ $$(grep -c "^SWITCH camera " $1) -eq 8 ]
+  && [ $$(grep -c "^SWITCH [0-9]* at " $1) -eq $(SWITCH_COUNT) ] \
+  && [ $$(grep -c "^SWITCH [0-9]* landed .*, reached$$" $1) -eq $(SWITCH_COUNT) ] \
+  && [ $$(grep -c "^SWITCH pulses " $1) -eq 2 ] && [ $$(grep -c "^SWITCH camera " $1) -eq 8 ]
 
 # $(call switch_run,FOLDER,FILES,TOP,SECONDS)
 define switch_run

@@ -693,18 +693,314 @@ module lsched_tb;
       report_error("an m_axis_aclk phase is narrower than 471 ps");
   endtask
 
-  // The same four switches under the workload's traffic, one in each of lines 1 to 4 of every camera. Each falls while
-  // line valid is high on all eight cameras, so that a line is entering every port's FIFO, and later in the line at each
-  // switch.
+  // SWITCH LANDINGS
+  // A switch lands in the clk_core cycle that the old source's last edge begins, whose low phase lasts until the new
+  // source's first edge. clk_sel passes two synchronizer stages and the enable register on the old source, so that edge
+  // is the third after the change: a switch made in a cycle lands three cycles later, and each cue is taken that far
+  // ahead of its landing.
+  localparam real SAMPLE_DELAY_NS = 0.01;    // after the sink sets tready
+  localparam real STOP_NS = 1.0;             // above either source's phases
+  localparam int HISTORY_CYCLES = 512;       // covers select_clock's 200 ns
+
+  // The switching wrappers copy these from nets inside the design. Sign-off's runs leave them at 0, where a switch that
+  // waits for one of them never comes and the test fails.
+  bit probe_decide;                          // decision in this cycle
+  bit probe_last_word;                       // a line's last word enters the FIFO next
+  bit probe_waiting;                         // request at the tree's last level
+  bit [7:0] probe_grant;                     // at the port pins
+  bit probe_context_ce;
+  bit probe_context_we;
+  bit [5:0] probe_context_addr;
+
+  typedef enum {LAND_LINES, LAND_STREAM, LAND_STALL, LAND_RESTORE, LAND_SAVE, LAND_GAP, LAND_GRANT} landing_t;
+  typedef enum {ACCESS_NONE, ACCESS_READ_ACTIVE, ACCESS_READ_SHADOW, ACCESS_WRITE_ACTIVE, ACCESS_WRITE_SHADOW,
+                ACCESS_OTHER} access_t;
+
+  typedef struct {
+    longint cycle;
+    realtime at;
+    bit lines_open;                          // line valid on every camera
+    bit tvalid;
+    bit tready;
+    int camera;                              // row on the stream, or the last
+    int row;                                 // rows that camera finished
+    int beat;                                // on the stream
+    longint idle;                            // cycles since the last beat
+    longint since_decide;
+    bit decide;
+    bit last_word;
+    bit waiting;
+    bit [7:0] grant;
+    access_t access;
+    int access_camera;
+  } cycle_sample;
+
+  cycle_sample samples [$];
+  event sampled;
+  int rows_streamed;
+  int landings;
+  int landings_missed;
+  bit landing_armed;
+  bit landing_stopped;
+  cycle_sample landing;
+  realtime landing_stop_at;
+  real landing_stop_ns;
+  int rows_at_gap [$];
+  realtime row_begin [$];
+  realtime row_end [$];
+
+  function automatic string landing_name(landing_t wanted);
+    case (wanted)
+      LAND_LINES: return "lines";
+      LAND_STREAM: return "stream";
+      LAND_STALL: return "stall";
+      LAND_RESTORE: return "restore";
+      LAND_SAVE: return "save";
+      LAND_GAP: return "gap";
+      default: return "grant";
+    endcase
+  endfunction
+
+  // Word 0 of each half, at {camera, shadow, word}
+  function automatic access_t context_access(output int camera);
+    camera = int'(probe_context_addr[5:3]);
+    if (!probe_context_ce) return ACCESS_NONE;
+    if (probe_context_addr[1:0] != 2'd0) return ACCESS_OTHER;
+    if (probe_context_we) return probe_context_addr[2] ? ACCESS_WRITE_SHADOW : ACCESS_WRITE_ACTIVE;
+    return probe_context_addr[2] ? ACCESS_READ_SHADOW : ACCESS_READ_ACTIVE;
+  endfunction
+
+  // One sample a cycle, in its low phase
+  task automatic sample_cycles();
+    cycle_sample s;
+    longint cycle;
+    longint last_beat;
+    longint last_decide;
+    int beats;
+    int camera;
+    int rows [CAMERAS];
+    cycle = 0;
+    last_beat = 0;
+    last_decide = 0;
+    beats = 0;
+    camera = 0;
+    rows_streamed = 0;
+    foreach (rows[k]) rows[k] = 0;
+    forever begin
+      @(negedge m_axis_aclk);
+      #(SAMPLE_DELAY_NS);
+      cycle++;
+      s.cycle = cycle;
+      s.at = $realtime;
+      s.lines_open = cam_lv === '1;
+      s.tvalid = m_axis_tvalid === 1'b1;
+      s.tready = m_axis_tready === 1'b1;
+      if (s.tvalid) camera = int'(m_axis_tuser[2:0]);
+      s.camera = camera;
+      s.row = rows[camera];
+      s.beat = beats;
+      s.idle = cycle - last_beat;
+      if (probe_decide) last_decide = cycle;
+      s.since_decide = cycle - last_decide;
+      s.decide = probe_decide;
+      s.last_word = probe_last_word;
+      s.waiting = probe_waiting;
+      s.grant = probe_grant;
+      s.access = context_access(s.access_camera);
+      if (s.tvalid && s.tready) begin
+        if (beats == 0) row_begin.push_back(s.at);
+        last_beat = cycle;
+        beats++;
+        if (m_axis_tlast === 1'b1) begin
+          row_end.push_back(s.at);
+          rows[camera]++;
+          rows_streamed++;
+          beats = 0;
+        end
+      end
+      samples.push_back(s);
+      if (samples.size() > HISTORY_CYCLES) void'(samples.pop_front());
+      -> sampled;
+    end
+  endtask
+
+  // Stop of each switch
+  task automatic watch_stops();
+    realtime fall;
+    forever begin
+      @(negedge m_axis_aclk);
+      fall = $realtime;
+      @(posedge m_axis_aclk);
+      if (landing_armed && $realtime - fall > STOP_NS && samples.size() > 0 && samples[$].at > fall) begin
+        landing = samples[$];
+        landing_stop_at = fall;
+        landing_stop_ns = $realtime - fall;
+        landing_armed = 0;
+        landing_stopped = 1;
+      end
+    end
+  endtask
+
+  // Pass step from the SRAM accesses
+  function automatic int pass_step(longint cycle, output int camera);
+    camera = -1;
+    for (int i = 0; i + 4 < samples.size(); i++) begin
+      if (samples[i].cycle > cycle || samples[i].cycle < cycle - 4) continue;
+      if (samples[i].access == ACCESS_READ_ACTIVE && samples[i + 1].access == ACCESS_READ_SHADOW &&
+          samples[i + 4].access == ACCESS_WRITE_ACTIVE && samples[i + 1].access_camera == samples[i].access_camera &&
+          samples[i + 4].access_camera == samples[i].access_camera) begin
+        camera = samples[i].access_camera;
+        return int'(cycle - samples[i].cycle);
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit landing_cue(landing_t wanted);
+    cycle_sample latest;
+    cycle_sample previous;
+    if (samples.size() < 2) return 0;
+    latest = samples[$];
+    previous = samples[samples.size() - 2];
+    case (wanted)
+      LAND_STREAM: return latest.tvalid && latest.tready && latest.beat >= 200 && latest.beat <= 700;
+      LAND_STALL: return latest.tvalid && !latest.tready && previous.tvalid && !previous.tready && latest.beat >= 200 && latest.beat <= 700;
+      LAND_RESTORE: return latest.last_word && latest.waiting;
+      LAND_SAVE: return latest.access == ACCESS_READ_SHADOW && previous.access == ACCESS_READ_ACTIVE &&
+                        latest.access_camera == previous.access_camera;
+      // A row follows a decision by at least the round trip, so none can start within the lead.
+      LAND_GAP: return !latest.tvalid && latest.beat == 0 && rows_streamed > 0 && latest.idle >= 64 && latest.since_decide >= 64;
+      LAND_GRANT: return latest.decide;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic bit landing_reached(landing_t wanted, cycle_sample s, int step);
+    case (wanted)
+      LAND_LINES: return s.lines_open;
+      LAND_STREAM: return s.tvalid && s.tready && s.beat > 0 && s.beat < BEATS - 1;
+      LAND_STALL: return s.tvalid && !s.tready && s.beat > 0 && s.beat < BEATS - 1;
+      LAND_RESTORE: return step == 0 || step == 1;
+      LAND_SAVE: return step == 4;
+      LAND_GAP: return !s.tvalid && s.beat == 0 && s.idle > 0;
+      default: return s.grant != 0;
+    endcase
+  endfunction
+
+  function automatic string landing_text(cycle_sample s, int step, int step_camera);
+    string stream;
+    string pass;
+    string grant;
+    string step_names [5] = '{"restore, active word read", "restore, shadow word read", "continuity check", "build",
+                              "save of the active word"};
+    if (s.tvalid) stream = $sformatf("stream camera %0d row %0d beat %0d, tready %0b", s.camera, s.row, s.beat, s.tready);
+    else if (rows_streamed > 0 && s.row > 0)
+      stream = $sformatf("stream idle %0d cycles after camera %0d row %0d, tready %0b", s.idle, s.camera, s.row - 1,
+                         s.tready);
+    else stream = $sformatf("stream idle, tready %0b", s.tready);
+    if (step >= 0 && step <= 4) pass = $sformatf("context pass of camera %0d step %0d, %s", step_camera, step, step_names[step]);
+    else if (s.access != ACCESS_NONE) pass = "context register access";
+    else pass = "context idle";
+    grant = "grant none";
+    for (int k = 0; k < CAMERAS; k++) if (s.grant[k]) grant = $sformatf("grant port %0d", k);
+    if (s.decide) grant = {grant, ", decision"};
+    if (s.lines_open) grant = {grant, "; line valid on every camera"};
+    return $sformatf("%s; %s; %s", stream, pass, grant);
+  endfunction
+
+  // Cameras whose line ended while a row streamed
+  function automatic int lines_in_rows(int line);
+    int count;
+    count = 0;
+    for (int k = 0; k < CAMERAS; k++) begin
+      foreach (history[k][i]) begin
+        if (history[k][i].is_flush() || history[k][i].line != line) continue;
+        foreach (row_end[r])
+          if (history[k][i].done_time > row_begin[r] && history[k][i].done_time < row_end[r]) count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Switch and record
+  task automatic switch_here(landing_t wanted);
+    realtime changed;
+    string direction;
+    int step;
+    int step_camera;
+    bit reached;
+    string verdict;
+    landings++;
+    direction = clk_sel ? "r2 to r1" : "r1 to r2";
+    changed = $realtime;
+    landing_stopped = 0;
+    landing_armed = 1;
+    select_clock(!clk_sel);
+    if (!landing_stopped) begin
+      landing_armed = 0;
+      landings_missed++;
+      report_error($sformatf("switch %0d: m_axis_aclk did not stop within 200 ns of the change", landings));
+      return;
+    end
+    step = pass_step(landing.cycle, step_camera);
+    reached = landing_reached(wanted, landing, step);
+    if (wanted == LAND_GAP) rows_at_gap.push_back(rows_streamed);
+    verdict = "reached";
+    if (!reached) verdict = "missed";
+    $display("SWITCH %0d landed %s: clk_sel at %0.1f ns, stopped from %0.1f ns for %0.4f ns; %s; wanted %s, %s", landings,
+             direction, changed, landing_stop_at, landing_stop_ns, landing_text(landing, step, step_camera),
+             landing_name(wanted), verdict);
+    if (!reached) begin
+      landings_missed++;
+      report_error($sformatf("switch %0d did not land in the %s it waited for", landings, landing_name(wanted)));
+    end
+  endtask
+
+  // Switch on a cue
+  task automatic switch_on_cue(landing_t wanted, realtime limit);
+    bit found;
+    found = 0;
+    while (!found && $realtime < limit) begin
+      @(sampled);
+      found = landing_cue(wanted);
+    end
+    if (!found)
+      report_error($sformatf("switch %0d: no cue for a landing in the %s came by %0.1f ns", landings + 1,
+                             landing_name(wanted), limit));
+    switch_here(wanted);
+  endtask
+
+  // Switch inside a stall
+  task automatic switch_in_stall(realtime limit);
+    bit found;
+    found = 0;
+    while (!found && $realtime < limit) begin
+      @(sampled);
+      found = landing_cue(LAND_STREAM);
+    end
+    u_sink.ready_mode = u_sink.READY_LOW;
+    switch_on_cue(LAND_STALL, limit);
+    u_sink.ready_mode = u_sink.READY_HIGH;
+  endtask
+
+  // The workload's four switches in lines 1 to 4, and after each two that wait for a landing inside that line's passes.
+  // The cameras start 40 rx_clk cycles apart in six groups, so that requests reach the scheduler while a pass runs.
   task automatic test_switch_workload();
     localparam int LINES = 5;
+    localparam int STAGGER = 40;
+    localparam int SWITCHES = 12;
+    int group [CAMERAS] = '{5, 5, 0, 1, 2, 3, 3, 4};
+    landing_t in_passes [4][2] = '{'{LAND_STREAM, LAND_STREAM}, '{LAND_STALL, LAND_STALL}, '{LAND_RESTORE, LAND_GAP},
+                                   '{LAND_SAVE, LAND_GRANT}};
     realtime start;
     realtime line_start;
     realtime into_line;
-    bit streaming;
+    realtime passes_end;
     power_on(0, '1, 1);
     random_setups();
-    for (int k = 0; k < CAMERAS; k++) setups[k].deadline_offset = DEADLINE_DEFAULT + 256 * (7 - k);
+    // Deadlines follow the groups' order of arrival, 512 cycles apart, so that lines that wait across a switch keep
+    // their order at either period. Cameras 5 and 6, and 0 and 1, are the workload's close pairs.
+    for (int k = 0; k < CAMERAS; k++) setups[k].deadline_offset = DEADLINE_DEFAULT + 512 * group[k];
     setups[5].deadline_offset = setups[6].deadline_offset - 6;
     setups[6].filter_bypass = setups[5].filter_bypass;
     setups[6].defect_en = setups[5].defect_en;
@@ -716,29 +1012,41 @@ module lsched_tb;
     u_sink.check_late = 1;
     u_sink.measure = 1;
     u_sink.restart_phases();
+    landings = 0;
+    landings_missed = 0;
+    fork
+      sample_cycles();
+      watch_stops();
+    join_none
 
     repeat (30) @(negedge rx_clk[0]);
     start = $realtime + RX_PERIOD - 0.2;
-    for (int k = 0; k < CAMERAS; k++) void'(add_frame(k, start + (k < 2 ? RX_PERIOD : 0.0), LINES, LINE_PERIOD));
+    for (int k = 0; k < CAMERAS; k++) void'(add_frame(k, start + STAGGER * group[k] * RX_PERIOD, LINES, LINE_PERIOD));
     time_limit = start + LINES * LINE_PERIOD * RX_PERIOD + 25000.0;
 
-    // one switch in each of lines 1 to 4
     for (int i = 0; i < 4; i++) begin
+      // line i + 1, open on every camera for 280 rx_clk cycles
       while (lines_logged(1) < i + 1) #100.0;
       while (cam_lv !== '1) @(cam_lv);
       line_start = $realtime;
-      #(200.0 + 650.0 * i + 1.0 * $urandom_range(0, 500) + 0.001 * $urandom_range(0, 1249));
-      if (cam_lv !== '1) report_error($sformatf("switch %0d is not inside line %0d of every camera", i + 1, i + 1));
+      #(100.0 + 350.0 * i + 1.0 * $urandom_range(0, 300) + 0.001 * $urandom_range(0, 1249));
+      if (cam_lv !== '1) report_error($sformatf("switch %0d is not inside line %0d of every camera", landings + 1, i + 1));
       into_line = $realtime - line_start;
-      streaming = stream_in_row;
-      select_clock(!clk_sel);
-      // the handover takes well under the 200 ns of select_clock
+      switch_here(LAND_LINES);
       if (cam_lv !== '1 || lines_logged(1) != i + 1)
-        report_error($sformatf("the handover of switch %0d did not end inside line %0d", i + 1, i + 1));
-      $display("[%0t] clk_sel %0b, %0.1f ns into line %0d of every camera, a row streaming %0b", $realtime, clk_sel,
-               into_line, i + 1, streaming);
+        report_error($sformatf("the handover of switch %0d did not end inside line %0d", landings, i + 1));
+      $display("[%0t] clk_sel %0b, %0.1f ns into line %0d of every camera", $realtime, clk_sel, into_line, i + 1);
       #1000.0;
       check_clock_status(clk_sel);
+
+      // inside the passes of line i + 1
+      passes_end = start + (i + 2) * LINE_PERIOD * RX_PERIOD;
+      for (int j = 0; j < 2; j++) begin
+        if (in_passes[i][j] == LAND_STALL) switch_in_stall(passes_end);
+        else switch_on_cue(in_passes[i][j], passes_end);
+        #1000.0;
+        check_clock_status(clk_sel);
+      end
     end
 
     // every line passed once, in order, none late
@@ -748,7 +1056,7 @@ module lsched_tb;
       if (pending[k].size() != 0) report_error($sformatf("camera %0d: %0d lines never passed", k, pending[k].size()));
     check_counters();
     for (int k = 0; k < CAMERAS; k++) begin
-      expect_rows(k, LINES - 1, "a frame with four clock switches");
+      expect_rows(k, LINES - 1, "a frame with twelve clock switches");
       if (lines_logged(k) != LINES || checkers[k].model.passes != LINES)
         report_error($sformatf("camera %0d sent %0d lines and %0d passed", k, lines_logged(k), checkers[k].model.passes));
       $display("camera %0d: lines sent %0d, passed %0d, rows %0d", k, lines_logged(k), checkers[k].model.passes,
@@ -761,6 +1069,18 @@ module lsched_tb;
              u_sink.intervals_measured);
     if (u_sink.line_cycles_max > 972) report_error($sformatf("line_cycles %0d is over 972", u_sink.line_cycles_max));
     if (u_sink.line_gap_max > 12) report_error($sformatf("line_gap %0d is over 12", u_sink.line_gap_max));
+
+    // requests during passes, landings and phases
+    for (int line = 1; line < LINES; line++) begin
+      int count;
+      count = lines_in_rows(line);
+      $display("line %0d ended while a row streamed on %0d cameras", line, count);
+      if (count == 0) report_error($sformatf("no camera's line %0d ended while a row streamed", line));
+    end
+    foreach (rows_at_gap[i])
+      if (rows_streamed <= rows_at_gap[i]) report_error("no row followed the switch in the gap between rows");
+    if (landings != SWITCHES) report_error($sformatf("%0d switches, not %0d", landings, SWITCHES));
+    $display("switch landings: %0d of %0d reached", landings - landings_missed, landings);
     $display("narrowest m_axis_aclk phases: high %0.4f ns, low %0.4f ns", u_sink.narrowest_high, u_sink.narrowest_low);
     if (steps(u_sink.narrowest_high) < steps(clk_a_high) || steps(u_sink.narrowest_low) < steps(clk_a_high))
       report_error($sformatf("an m_axis_aclk phase is narrower than half a clk_a period, %0.4f ns", clk_a_high));

@@ -16,7 +16,7 @@ module lsched_tb_switch_check (
   localparam real HALF_CLK_A_NS = 0.4715;
   localparam real STEPS_PER_NS = 10000.0;
   localparam longint LIMIT_STEPS = longint'(HALF_CLK_A_NS * STEPS_PER_NS);
-  localparam int SWITCHES = 4;
+  localparam int SWITCHES = 12;
   localparam int PULSES_MIN = 1000;
   localparam realtime HANDOVER_NS = 100.0;
 
@@ -159,8 +159,7 @@ module lsched_tb_switch_check (
                expected);
       if (expected == 0 || stream_rows_per_camera[k] != expected) misses = {misses, $sformatf(" camera %0d rows;", k)};
     end
-    if (switches < SWITCHES || switches % 2 != 0)
-      misses = {misses, $sformatf(" %0d switches, not two or more r1 to r2 and back;", switches)};
+    if (switches != SWITCHES) misses = {misses, $sformatf(" %0d switches, not %0d;", switches, SWITCHES)};
     if (!at_mux.whole()) misses = {misses, " pulses at the mux;"};
     if (!at_port.whole()) misses = {misses, " pulses at m_axis_aclk;"};
     if (errors > 0) misses = {misses, $sformatf(" %0d bench errors;", errors)};
