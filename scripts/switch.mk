@@ -2,7 +2,7 @@
 # The bench's switch_workload test on the RTL and on the final netlists of both levels, at zero delay.
 SWITCH ?= $(BUILD)/switch
 SWITCH_THREADS ?= 3
-# Measured at 3 threads: about 8 s for the RTL and 19 minutes for the netlists.
+# Measured at 3 threads: about 10 s for the RTL and 15 to 19 minutes for the netlists, as the machine is loaded.
 SWITCH_RTL_SECONDS ?= 600
 SWITCH_NETLIST_SECONDS ?= 2400
 
