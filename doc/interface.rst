@@ -375,7 +375,7 @@ Clock switch
 ``clk_sel`` is synchronized in each source's domain, and must stay unchanged
 for at least 20 ns after each change. A switch stops the old
 source with clk_core low and then starts the new one, so every clk_core high
-and low phase is at least half a clk_a period (471 ps). clk_core runs through a
+and low phase is at least half a clk_a period (471.5 ps). clk_core runs through a
 core reset. ``STATUS.CLK_B`` gives the source in use. No line is lost at a
 switch.
 

@@ -474,7 +474,7 @@ Each enable drives an ICG on its own source, the two gated clocks are joined by 
 mux after the OR passes scan_clk in test mode. The ICG latch takes a new enable only while its
 clock is low, so each source stops low and starts with a whole pulse. A switch stops the old
 source, and the new one starts only after it has seen the old enable low, so every clk_core high
-and low phase is at least half a clk_a period (471 ps).
+and low phase is at least half a clk_a period (471.5 ps).
 
 None of these flops is reset. An earlier version cleared them with the core reset synchronized on
 each source, and in reset each gate then followed ``clk_sel`` on its own clock without waiting for

@@ -689,8 +689,8 @@ module lsched_tb;
     check_counters();
     for (int k = 0; k < CAMERAS; k++) expect_rows(k, 1, "a frame of two lines");
     $display("narrowest m_axis_aclk phases: high %0.3f ns, low %0.3f ns", u_sink.narrowest_high, u_sink.narrowest_low);
-    if (u_sink.narrowest_high < 0.4705 || u_sink.narrowest_low < 0.4705)
-      report_error("an m_axis_aclk phase is narrower than 471 ps");
+    if (steps(u_sink.narrowest_high) < steps(clk_a_high) || steps(u_sink.narrowest_low) < steps(clk_a_high))
+      report_error($sformatf("an m_axis_aclk phase is narrower than %0.4f ns", clk_a_high));
   endtask
 
   // SWITCH LANDINGS

@@ -14,7 +14,6 @@ module lsched_tb_sink (
   import lsched_model_pkg::*;
   import lsched_tb_pkg::*;
 
-  localparam real MIN_PHASE_NS = 0.471;
   localparam real WAIT_MARGIN_NS = 300.0;   // from a line's last pixel until its request is surely up
 
   // READY CONTROL, set by the test
