@@ -17,6 +17,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--layout", help="where the layout comes from, where it is not the level's own flow")
     parser.add_argument("--view", nargs=2, action="append", metavar=("FILE", "WRITER"), required=True)
     arguments = parser.parse_args()
 
@@ -34,7 +35,10 @@ def main():
 
     width = max(len(row[0]) for row in rows)
     with open(arguments.out, "w") as listing:
-        listing.write(f"Hand-off views of {arguments.level}, listed by scripts/handoff_listing.py.\n\n")
+        listing.write(f"Hand-off views of {arguments.level}, listed by scripts/handoff_listing.py.\n")
+        if arguments.layout:
+            listing.write(f"The layout is {arguments.layout}.\n")
+        listing.write("\n")
         listing.write(f"{'file':<{width}}  {'bytes':>11}  {'sha256':<64}  written by\n")
         for name, size, digest, writer in rows:
             listing.write(f"{name:<{width}}  {size:>11,}  {digest}  {writer}\n")
