@@ -9,7 +9,8 @@ routed database closes r1, r2 and shift, with no mode-specific netlist or fix (r
 These notes are for the engineer who places the block. Measured figures come from run 012, the
 release runs of commit 3624557: the whole sign-off of each level with the release bars, which
 passed, and our own checks on the same layouts. Pin tables come from the final DEF of that run;
-the pins and the outline are those of run 009, since only the top's routed ECO changed.
+the pins and the outline are those of run 009, since only the top's routed ECO changed. Release
+1.1 is an ECO of this top, and the section on it at the end gives what differs for the chip.
 
 Outline
 -------
@@ -464,8 +465,8 @@ plan's fixed 3, 4 or 5 mW in r1.
 Hand-off files
 --------------
 
-``make handoff`` writes, for each level, into ``build/handoff/<level>/``. None of these files is
-committed. A listing beside them gives each file's size, SHA-256 and the stage or script that wrote
+``make handoff`` writes each level of release 1.0 into ``build/handoff/<level>/`` and the release
+1.1 top into ``build/handoff/lsched_top_eco/``. None of these files is committed. A listing beside them gives each file's size, SHA-256 and the stage or script that wrote
 it, and the target fails if a view is missing or empty.
 
 .. list-table::
@@ -515,3 +516,82 @@ any difference from the original constraints in the worst setup or hold slack of
 At FF the reference pins stay those picked at SS, while sign-off picks them at each corner, so a
 budget can move against sign-off's by the spread of those registers' arrivals, which sign-off holds
 to 30 ps of their mean.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the late-grant interrupts to the top. It is an ECO of the routed 1.0 top, made by
+``scripts/eco.mk`` and ``flow/lsched_top_eco/eco.tcl``, and the block keeps its name
+``lsched_top`` and its ports. The ECO added 176 cells and removed 42. Every other cell of 1.0
+stayed where it was, and 1,954 nets were routed again.
+
+``make handoff`` writes the views of 1.1 into ``build/handoff/lsched_top_eco/``, beside the two
+folders of 1.0, with the same views and the same file names (``lsched_top.lef``,
+``lsched_top_slow.lib`` and so on). The constraints are ``constraints/lsched_top.*.sdc``, as in
+1.0. The folder's listing says that the layout is the release 1.1 ECO.
+
+What the chip keeps from 1.0:
+
+- The pins and the outline. The LEF abstract of 1.1 is byte for byte that of 1.0, and the pin
+  tables written from its DEF are those of this note.
+- The partition's views. The top of 1.1 holds the 1.0 ``lsched_port``, so
+  ``build/handoff/lsched_port/`` serves both releases.
+
+Software sees these changes (``doc/interface.rst`` gives the whole register map):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - release 1.0
+     - release 1.1
+   * - ID, 0x0000
+     - [31:0]
+     - 0x4C530100
+     - 0x4C530101
+   * - IRQ_STATUS, 0x000C
+     - [31:24] LATE
+     - read 0, writes ignored
+     - RW1C, bit k set when a line or flush of camera k was granted with negative slack
+   * - IRQ_ENABLE, 0x0010
+     - [31:24] LATE
+     - read 0, writes ignored
+     - RW, enables LATE[k] onto ``irq``
+
+Bits [23:17] of both registers still read 0 and ignore writes, and a core reset clears the LATE
+bits and their enables. Software written for 1.0 that sets every bit of ``IRQ_ENABLE`` now enables
+LATE too.
+
+The hand-off's check of the written SDCs gives these worst slacks, at SS on the flow's extraction
+with the partition's slow view. The written SDCs of 1.1 read alone gave the same slack in every
+path group as the mode files. These are not sign-off figures. The path delay group holds the
+paths bounded by a maximum delay, which in shift are those from ``clk_sel`` and the resets to their
+first synchronizer stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - worst setup (ps), 1.0
+     - worst setup (ps), 1.1
+     - worst hold (ps), 1.0
+     - worst hold (ps), 1.1
+   * - r1
+     - 29.449, clk_core
+     - 30.087, clk_core
+     - 57.433, clk_core
+     - 57.425, clk_core
+   * - r2
+     - 189.099, clk_core
+     - 191.161, clk_core
+     - 57.433, clk_core
+     - 57.425, clk_core
+   * - shift
+     - 730.603, path delay
+     - 730.613, path delay
+     - 18.302, scan_clk
+     - 20.052, scan_clk
+
+The new registers are scan flops, each stitched into a chain of its own clock in the top. The
+chain lengths in the scan table are those of release 1.0.
