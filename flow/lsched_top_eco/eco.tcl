@@ -325,7 +325,8 @@ moved_cells $start_cells "filling"
 # special for the route, with its wires and vias copied as special shapes, so that the router takes
 # them as fixed; the copies go once the route is done, and the net's own wires were never touched.
 # Nets with wire on the lower layers over or beside a new cell stay free, since a held wire there
-# would short or crowd the new cell's pins; they are routed again with the changed nets.
+# would short or crowd the new cell's pins; they are routed again with the changed nets. Clock nets
+# are always held unless they gain a sink, so that no trunk of the tree is routed again.
 proc new_cell_bins {start_cells margin bin} {
   set bins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -369,7 +370,12 @@ proc hold_wires {touched start_cells} {
     if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
     set near 0
     $iterator begin [$net getWire]
-    while {[$iterator next $shape]} {
+    if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
+      set iterator_done 1
+    } else {
+      set iterator_done 0
+    }
+    while {!$iterator_done && [$iterator next $shape]} {
       if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} {
