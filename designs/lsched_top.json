@@ -174,7 +174,8 @@
       "+test=reset_r2",
       "+test=reset_rx",
       "+test=reset_ahb",
-      "+test=reset_all +verilator+rand+reset+2"
+      "+test=reset_all +verilator+rand+reset+2",
+      "+test=stops"
     ]
   },
   "spec": "doc/interface.rst",

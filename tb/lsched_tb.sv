@@ -1604,6 +1604,171 @@ module lsched_tb;
       report_error($sformatf("camera %0d gave %0d rows after the resets", used[i], checkers[used[i]].rows_checked));
   endtask
 
+  // CLOCK STOPS AND FRAME CHANGES
+
+  // Last line of camera k that completed before entry index of its history, or null
+  function automatic line_record last_completed_before(int k, int index);
+    for (int i = index - 1; i >= 0; i--) begin
+      if (!history[k][i].is_flush() && history[k][i].fate != FATE_DROPPED) return history[k][i];
+    end
+    return null;
+  endfunction
+
+  // Port STATUS read a given time after a line ends at the pins that has another line number and another frame number
+  // than the line completed before it. Its line and frame numbers must belong to one of the two.
+  task automatic status_after_line(int k, line_record newest, line_record previous, realtime delay);
+    bit [31:0] data;
+    #(delay);
+    host::read(port_address(k, PORT_STATUS), data);
+    if (data[14:0] != {11'(newest.line), 4'(newest.frame)} && data[14:0] != {11'(previous.line), 4'(previous.frame)})
+      report_error($sformatf("port %0d STATUS reads %0d.%0d (frame.line) %0.2f ns after %0d.%0d ended, which followed %0d.%0d",
+                             k, data[3:0], data[14:4], delay, newest.frame, newest.line, previous.frame, previous.line));
+    status_reads++;
+  endtask
+
+  // Each watch reads STATUS after every such line of its camera while status_watch_on is set, at the next of its delays.
+  // The watches are static processes, since an event control on a camera indexed by an automatic variable is not
+  // evaluated with that variable's own value when several run at once.
+  localparam int STATUS_TRIALS = 4;
+
+  bit [CAMERAS-1:0] status_watch_on = '0;
+  realtime status_delay [CAMERAS][STATUS_TRIALS];
+  int status_reads;
+
+  for (genvar k = 0; k < CAMERAS; k++) begin : g_status_watch
+    initial forever begin
+      int trial;
+      line_record newest;
+      line_record previous;
+      wait (status_watch_on[k]);
+      trial = 0;
+      while (status_watch_on[k] && trial < STATUS_TRIALS) begin
+        @(negedge cam_lv[k]);
+        #0.1;
+        if (history[k].size() == 0) continue;
+        newest = history[k][history[k].size() - 1];
+        previous = last_completed_before(k, history[k].size() - 1);
+        if (newest.fate == FATE_DROPPED || previous == null) continue;
+        if (newest.frame == previous.frame || newest.line == previous.line) continue;
+        status_after_line(k, newest, previous, status_delay[k][trial] - 0.1);
+        trial++;
+      end
+      status_watch_on[k] = 0;
+    end
+  end
+
+  // The port registers a completed line's number and frame number in the same cycle, and STATUS must never pair the new
+  // line number with the old frame number. A read is taken in that cycle only at some phases of hclk, clk_core and the
+  // camera's rx_clk, so cameras 4 to 7 each send five frames, alternately of line 0 and of a short line 0 and line 1,
+  // and each frame change is read at its own delay, 0.28 ns apart over one hclk period. The cameras start one pass
+  // apart, so that no line waits long enough in its ring for the next one to be dropped, and the start is a whole
+  // microsecond, so that the phases do not depend on the accesses before it.
+  task automatic status_at_frame_changes();
+    realtime start;
+    frame_plan plan;
+    start = 1000.0 * $ceil(($realtime + 200.0) / 1000.0);
+    status_reads = 0;
+    for (int k = 4; k < CAMERAS; k++) begin
+      realtime at;
+      at = start + 950.0 * (k - 4);
+      for (int f = 0; f < 5; f++) begin
+        if (f % 2 == 0) begin
+          plans[k].push_back(make_plan(at, 1, 500));
+        end else begin
+          plan = make_plan(at, 2, 40);
+          plan.lengths[0] = 20;
+          plans[k].push_back(plan);
+        end
+        at += 3700.0;
+      end
+      for (int t = 0; t < STATUS_TRIALS; t++) status_delay[k][t] = 42.0 + 0.28 * (STATUS_TRIALS * (k - 4) + t);
+      status_watch_on[k] = 1;
+    end
+    wait_cameras_idle();
+    status_watch_on = '0;
+    if (status_reads != 4 * STATUS_TRIALS)
+      report_error($sformatf("%0d STATUS reads at frame changes, not %0d", status_reads, 4 * STATUS_TRIALS));
+  endtask
+
+  // Camera 3's line 0 starts while clk_core is stopped, in r2, from 20 ns before until 60 ns after it reaches the pins.
+  // The port FIFO holds the few entries that arrive meanwhile, so the line is kept, and line 1 outputs row 0.
+  //
+  // Cameras 1 and 2 then end line 1 of a frame 200 ns apart while grants are held, with clk_core stopped over camera 2's
+  // last entries. These wait in its FIFO and are written in one burst when clk_core runs again, so camera 2's last word
+  // follows its second last by 2 cycles, where camera 1's follows by 11 (two rx_clk cycles). Camera 2's stamp is then 147
+  // cycles after camera 1's, and its deadline offset is 151 cycles shorter, so its row must come out first; stamps taken
+  // at the second last word would put camera 1 first by 5 cycles.
+  task automatic stops_around_lines();
+    realtime start;
+    realtime fall;
+    int rows_before [4];
+    int lines_before [4];
+    for (int k = 1; k < 4; k++) begin
+      rows_before[k] = stream_rows_per_camera[k];
+      lines_before[k] = lines_logged(k);
+    end
+    reg_write(camera_address(1, CAM_DEADLINE), DEADLINE_DEFAULT);
+    reg_write(camera_address(2, CAM_DEADLINE), DEADLINE_DEFAULT - 151);
+    start = 1000.0 * $ceil(($realtime + 200.0) / 1000.0);
+    plans[3].push_back(make_plan(start, 2, 500));
+    plans[1].push_back(make_plan(start + 1000.0, 2, 700));
+    plans[2].push_back(make_plan(start + 1200.0, 2, 700));
+
+    // camera 3's line 0 reaches the pins seven rx_clk cycles after frame valid
+    @(posedge cam_fv[3]);
+    fall = $realtime + 7 * RX_PERIOD;
+    while ($realtime < fall - 20.0) #1.0;
+    clk_b_run = 0;
+    while ($realtime < fall + 60.0) #1.0;
+    clk_b_run = 1;
+
+    // grants held after camera 3's line 1 is granted and before cameras 1 and 2 end line 1
+    while ($realtime < start + 7600.0) #100.0;
+    reg_write(REG_CTRL, 32'h0);
+    if (lines_logged(1) != lines_before[1] + 1) report_error("camera 1's line 1 ended before grants were held");
+
+    // the stop, from 30 to 65 ns after line 1 ends at camera 2's pins
+    while (lines_logged(2) < lines_before[2] + 2) #1.0;
+    fall = $realtime;
+    while ($realtime < fall + 30.0) #1.0;
+    clk_b_run = 0;
+    while ($realtime < fall + 65.0) #1.0;
+    clk_b_run = 1;
+    #300.0;
+    reg_write(REG_CTRL, 32'h1);
+
+    wait_cameras_idle();
+    wait_stream_quiet(1000.0);
+    check_counters();
+    for (int k = 1; k < 4; k++) begin
+      if (stream_rows_per_camera[k] != rows_before[k] + 1)
+        report_error($sformatf("camera %0d sent %0d rows from a frame of two lines around a clk_core stop", k,
+                               stream_rows_per_camera[k] - rows_before[k]));
+    end
+    if (corners[2].size() > 0 && corners[1].size() > 0 &&
+        corners[2][corners[2].size() - 1].position > corners[1][corners[1].size() - 1].position)
+      report_error("camera 1's row 0 came out ahead of camera 2's, whose deadline is earlier");
+    reg_write(camera_address(2, CAM_DEADLINE), DEADLINE_DEFAULT);
+  endtask
+
+  // STATUS at frame changes in r1, then clk_core stopped around a line's start and a line's end in r2
+  task automatic test_stops();
+    power_on(0, 8'hF0);
+    random_setups();
+    apply_all_setups(8'hF0);
+    time_limit = $realtime + 50000.0;
+    status_at_frame_changes();
+
+    // the frame ends of cameras 4 to 7 are through the port pipelines before their clocks stop
+    #200.0;
+    rx_run = 8'h0E;
+    for (int k = 1; k < 4; k++) apply_setup(k);
+    clk_b_run = 1;
+    #20.0;
+    select_clock(1);
+    stops_around_lines();
+  endtask
+
   // MAIN
   initial begin
     for (int k = 0; k < CAMERAS; k++) begin
@@ -1633,6 +1798,7 @@ module lsched_tb;
       "reset_rx": test_reset_rx();
       "reset_ahb": test_reset_ahb();
       "reset_all": test_reset_all();
+      "stops": test_stops();
       default: report_error($sformatf("no test named %s", test));
     endcase
     $display("rows %0d, checked %0d, at %0.1f us", u_sink.rows_seen, u_sink.rows_matched, $realtime / 1000.0);
