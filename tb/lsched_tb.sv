@@ -1657,6 +1657,40 @@ module lsched_tb;
     end
   end
 
+  // A bin of the readable bank read twice while the other bank counts the next frame, whose random pixels fall in every
+  // bin. The readable bank holds still, so both reads give the same count.
+  task automatic readable_bin_holds(int k, int bin, realtime first, realtime second);
+    bit [31:0] data [2];
+    while ($realtime < first) #10.0;
+    host::read(port_address(k, PORT_HIST + bin), data[0]);
+    while ($realtime < second) #10.0;
+    host::read(port_address(k, PORT_HIST + bin), data[1]);
+    if (data[1] != data[0])
+      report_error($sformatf("port %0d bin %0d of the readable bank went from %0d to %0d while the other bank counted", k, bin,
+                             data[0], data[1]));
+  endtask
+
+  // A BLACK_1 write that ends just after frame valid rises, issued at an offset from the rise of the frame planned to
+  // start at plan_start, a frame of a short line 0 and line 1. Its copy reaches the receiver in the cycle in which it
+  // takes the rise or the one after, so it must apply from the next frame only.
+  task automatic late_black_write(int k, realtime plan_start, realtime offset);
+    realtime edge_at;
+    realtime rise;
+    // frame valid rises one rx_clk cycle after the first falling edge from the plan's start on
+    while ($realtime < plan_start - 60.0) #10.0;
+    case (k)
+      5: @(negedge rx_clk[5]);
+      6: @(negedge rx_clk[6]);
+      default: @(negedge rx_clk[7]);
+    endcase
+    edge_at = $realtime;
+    while (edge_at < plan_start - 0.001) edge_at += RX_PERIOD;
+    rise = edge_at + RX_PERIOD;
+    #(rise + offset - $realtime);
+    host::write(port_address(k, PORT_BLACK_1), 32'h00400030);
+    if ($realtime < rise) report_error($sformatf("port %0d's BLACK_1 write ended before frame valid rose", k));
+  endtask
+
   // The port registers a completed line's number and frame number in the same cycle, and STATUS must never pair the new
   // line number with the old frame number. A read is taken in that cycle only at some phases of hclk, clk_core and the
   // camera's rx_clk, so cameras 4 to 7 each send five frames, alternately of line 0 and of a short line 0 and line 1,
@@ -1684,55 +1718,72 @@ module lsched_tb;
       for (int t = 0; t < STATUS_TRIALS; t++) status_delay[k][t] = 42.0 + 0.28 * (STATUS_TRIALS * (k - 4) + t);
       status_watch_on[k] = 1;
     end
+    fork
+      readable_bin_holds(7, 44, start + 7600.0, start + 8600.0);
+      readable_bin_holds(4, 16, start + 8000.0, start + 9600.0);
+      late_black_write(5, start + 950.0 + 3 * 3700.0, -25.0);
+      late_black_write(6, start + 1900.0 + 3 * 3700.0, -24.0);
+      late_black_write(7, start + 2850.0 + 3 * 3700.0, -23.0);
+    join
     wait_cameras_idle();
     status_watch_on = '0;
     if (status_reads != 4 * STATUS_TRIALS)
       report_error($sformatf("%0d STATUS reads at frame changes, not %0d", status_reads, 4 * STATUS_TRIALS));
   endtask
 
-  // Camera 3's line 0 starts while clk_core is stopped, in r2, from 20 ns before until 60 ns after it reaches the pins.
-  // The port FIFO holds the few entries that arrive meanwhile, so the line is kept, and line 1 outputs row 0.
+  // Camera 1's line 0 starts while clk_core is stopped, in r2, from 20 ns before until 60 ns after it reaches the pins.
+  // The port FIFO holds the few entries that arrive meanwhile, so the line is kept, and line 1 outputs row 0. Short
+  // stops follow while cameras 1 to 4 are all inside line 0, each leaving a few entries more in their FIFOs than the
+  // reader keeps there, but no more than they hold.
   //
-  // Cameras 1 and 2 then end line 1 of a frame 200 ns apart while grants are held, with clk_core stopped over camera 2's
-  // last entries. These wait in its FIFO and are written in one burst when clk_core runs again, so camera 2's last word
+  // Cameras 1 and 2 then end line 1 200 ns apart while grants are held, with clk_core stopped over camera 2's last
+  // entries. These wait in its FIFO and are written in one burst when clk_core runs again, so camera 2's last word
   // follows its second last by 2 cycles, where camera 1's follows by 11 (two rx_clk cycles). Camera 2's stamp is then 147
   // cycles after camera 1's, and its deadline offset is 151 cycles shorter, so its row must come out first; stamps taken
   // at the second last word would put camera 1 first by 5 cycles.
   task automatic stops_around_lines();
     realtime start;
-    realtime fall;
-    int rows_before [4];
-    int lines_before [4];
-    for (int k = 1; k < 4; k++) begin
+    realtime at;
+    int rows_before [5];
+    int lines_before [5];
+    for (int k = 1; k < 5; k++) begin
       rows_before[k] = stream_rows_per_camera[k];
       lines_before[k] = lines_logged(k);
     end
     reg_write(camera_address(1, CAM_DEADLINE), DEADLINE_DEFAULT);
     reg_write(camera_address(2, CAM_DEADLINE), DEADLINE_DEFAULT - 151);
     start = 1000.0 * $ceil(($realtime + 200.0) / 1000.0);
-    plans[3].push_back(make_plan(start, 2, 500));
-    plans[1].push_back(make_plan(start + 1000.0, 2, 700));
-    plans[2].push_back(make_plan(start + 1200.0, 2, 700));
+    plans[1].push_back(make_plan(start, 2, 700));
+    plans[2].push_back(make_plan(start + 200.0, 2, 700));
+    plans[3].push_back(make_plan(start + 400.0, 2, 700));
+    plans[4].push_back(make_plan(start + 600.0, 2, 800));
 
-    // camera 3's line 0 reaches the pins seven rx_clk cycles after frame valid
-    @(posedge cam_fv[3]);
-    fall = $realtime + 7 * RX_PERIOD;
-    while ($realtime < fall - 20.0) #1.0;
+    // camera 1's line 0 reaches the pins seven rx_clk cycles after frame valid
+    @(posedge cam_fv[1]);
+    at = $realtime + 7 * RX_PERIOD;
+    while ($realtime < at - 20.0) #1.0;
     clk_b_run = 0;
-    while ($realtime < fall + 60.0) #1.0;
+    while ($realtime < at + 60.0) #1.0;
     clk_b_run = 1;
 
-    // grants held after camera 3's line 1 is granted and before cameras 1 and 2 end line 1
+    for (int i = 0; i < 6; i++) begin
+      while ($realtime < start + 800.0 + 300.0 * i) #1.0;
+      clk_b_run = 0;
+      #35.0;
+      clk_b_run = 1;
+    end
+
+    // grants held after camera 4's line 0 is granted and before cameras 1 and 2 end line 1
     while ($realtime < start + 7600.0) #100.0;
     reg_write(REG_CTRL, 32'h0);
     if (lines_logged(1) != lines_before[1] + 1) report_error("camera 1's line 1 ended before grants were held");
 
     // the stop, from 30 to 65 ns after line 1 ends at camera 2's pins
     while (lines_logged(2) < lines_before[2] + 2) #1.0;
-    fall = $realtime;
-    while ($realtime < fall + 30.0) #1.0;
+    at = $realtime;
+    while ($realtime < at + 30.0) #1.0;
     clk_b_run = 0;
-    while ($realtime < fall + 65.0) #1.0;
+    while ($realtime < at + 65.0) #1.0;
     clk_b_run = 1;
     #300.0;
     reg_write(REG_CTRL, 32'h1);
@@ -1740,9 +1791,9 @@ module lsched_tb;
     wait_cameras_idle();
     wait_stream_quiet(1000.0);
     check_counters();
-    for (int k = 1; k < 4; k++) begin
-      if (stream_rows_per_camera[k] != rows_before[k] + 1)
-        report_error($sformatf("camera %0d sent %0d rows from a frame of two lines around a clk_core stop", k,
+    for (int k = 1; k < 5; k++) begin
+      if (stream_rows_per_camera[k] != rows_before[k] + 1 + (k == 4))
+        report_error($sformatf("camera %0d sent %0d rows from a frame of two lines around clk_core stops", k,
                                stream_rows_per_camera[k] - rows_before[k]));
     end
     if (corners[2].size() > 0 && corners[1].size() > 0 &&
@@ -1761,7 +1812,7 @@ module lsched_tb;
 
     // the frame ends of cameras 4 to 7 are through the port pipelines before their clocks stop
     #200.0;
-    rx_run = 8'h0E;
+    rx_run = 8'h1E;
     for (int k = 1; k < 4; k++) apply_setup(k);
     clk_b_run = 1;
     #20.0;
