@@ -1968,6 +1968,222 @@ module lsched_tb;
       report_error($sformatf("camera %0d gave %0d rows after the resets", used[i], checkers[used[i]].rows_checked));
   endtask
 
+  // CLOCK STOPS AND FRAME CHANGES
+
+  // Last line of camera k that completed before entry index of its history, or null
+  function automatic line_record last_completed_before(int k, int index);
+    for (int i = index - 1; i >= 0; i--) begin
+      if (!history[k][i].is_flush() && history[k][i].fate != FATE_DROPPED) return history[k][i];
+    end
+    return null;
+  endfunction
+
+  // Port STATUS read a given time after a line ends at the pins that has another line number and another frame number
+  // than the line completed before it. Its line and frame numbers must belong to one of the two.
+  task automatic status_after_line(int k, line_record newest, line_record previous, realtime delay);
+    bit [31:0] data;
+    #(delay);
+    host::read(port_address(k, PORT_STATUS), data);
+    if (data[14:0] != {11'(newest.line), 4'(newest.frame)} && data[14:0] != {11'(previous.line), 4'(previous.frame)})
+      report_error($sformatf("port %0d STATUS reads %0d.%0d (frame.line) %0.2f ns after %0d.%0d ended, which followed %0d.%0d",
+                             k, data[3:0], data[14:4], delay, newest.frame, newest.line, previous.frame, previous.line));
+    status_reads++;
+  endtask
+
+  // Each watch reads STATUS after every such line of its camera while status_watch_on is set, at the next of its delays.
+  // The watches are static processes, since an event control on a camera indexed by an automatic variable is not
+  // evaluated with that variable's own value when several run at once.
+  localparam int STATUS_TRIALS = 4;
+
+  bit [CAMERAS-1:0] status_watch_on = '0;
+  realtime status_delay [CAMERAS][STATUS_TRIALS];
+  int status_reads;
+
+  for (genvar k = 0; k < CAMERAS; k++) begin : g_status_watch
+    initial forever begin
+      int trial;
+      line_record newest;
+      line_record previous;
+      wait (status_watch_on[k]);
+      trial = 0;
+      while (status_watch_on[k] && trial < STATUS_TRIALS) begin
+        @(negedge cam_lv[k]);
+        #0.1;
+        if (history[k].size() == 0) continue;
+        newest = history[k][history[k].size() - 1];
+        previous = last_completed_before(k, history[k].size() - 1);
+        if (newest.fate == FATE_DROPPED || previous == null) continue;
+        if (newest.frame == previous.frame || newest.line == previous.line) continue;
+        status_after_line(k, newest, previous, status_delay[k][trial] - 0.1);
+        trial++;
+      end
+      status_watch_on[k] = 0;
+    end
+  end
+
+  // A bin of the readable bank read twice while the other bank counts the next frame, whose random pixels fall in every
+  // bin. The readable bank holds still, so both reads give the same count.
+  task automatic readable_bin_holds(int k, int bin, realtime first, realtime second);
+    bit [31:0] data [2];
+    while ($realtime < first) #10.0;
+    host::read(port_address(k, PORT_HIST + bin), data[0]);
+    while ($realtime < second) #10.0;
+    host::read(port_address(k, PORT_HIST + bin), data[1]);
+    if (data[1] != data[0])
+      report_error($sformatf("port %0d bin %0d of the readable bank went from %0d to %0d while the other bank counted", k, bin,
+                             data[0], data[1]));
+  endtask
+
+  // A BLACK_1 write that ends just after frame valid rises, issued at an offset from the rise of the frame planned to
+  // start at plan_start, a frame of a short line 0 and line 1. Its copy reaches the receiver in the cycle in which it
+  // takes the rise or the one after, so it must apply from the next frame only.
+  task automatic late_black_write(int k, realtime plan_start, realtime offset);
+    realtime edge_at;
+    realtime rise;
+    // frame valid rises one rx_clk cycle after the first falling edge from the plan's start on
+    while ($realtime < plan_start - 60.0) #10.0;
+    case (k)
+      5: @(negedge rx_clk[5]);
+      6: @(negedge rx_clk[6]);
+      default: @(negedge rx_clk[7]);
+    endcase
+    edge_at = $realtime;
+    while (edge_at < plan_start - 0.001) edge_at += RX_PERIOD;
+    rise = edge_at + RX_PERIOD;
+    #(rise + offset - $realtime);
+    host::write(port_address(k, PORT_BLACK_1), 32'h00400030);
+    if ($realtime < rise) report_error($sformatf("port %0d's BLACK_1 write ended before frame valid rose", k));
+  endtask
+
+  // The port registers a completed line's number and frame number in the same cycle, and STATUS must never pair the new
+  // line number with the old frame number. A read is taken in that cycle only at some phases of hclk, clk_core and the
+  // camera's rx_clk, so cameras 4 to 7 each send five frames, alternately of line 0 and of a short line 0 and line 1,
+  // and each frame change is read at its own delay, 0.28 ns apart over one hclk period. The cameras start one pass
+  // apart, so that no line waits long enough in its ring for the next one to be dropped, and the start is a whole
+  // microsecond, so that the phases do not depend on the accesses before it.
+  task automatic status_at_frame_changes();
+    realtime start;
+    frame_plan plan;
+    start = 1000.0 * $ceil(($realtime + 200.0) / 1000.0);
+    status_reads = 0;
+    for (int k = 4; k < CAMERAS; k++) begin
+      realtime at;
+      at = start + 950.0 * (k - 4);
+      for (int f = 0; f < 5; f++) begin
+        if (f % 2 == 0) begin
+          plans[k].push_back(make_plan(at, 1, 500));
+        end else begin
+          plan = make_plan(at, 2, 40);
+          plan.lengths[0] = 20;
+          plans[k].push_back(plan);
+        end
+        at += 3700.0;
+      end
+      for (int t = 0; t < STATUS_TRIALS; t++) status_delay[k][t] = 42.0 + 0.28 * (STATUS_TRIALS * (k - 4) + t);
+      status_watch_on[k] = 1;
+    end
+    fork
+      readable_bin_holds(7, 44, start + 7600.0, start + 8600.0);
+      readable_bin_holds(4, 16, start + 8000.0, start + 9600.0);
+      late_black_write(5, start + 950.0 + 3 * 3700.0, -25.0);
+      late_black_write(6, start + 1900.0 + 3 * 3700.0, -24.0);
+      late_black_write(7, start + 2850.0 + 3 * 3700.0, -23.0);
+    join
+    wait_cameras_idle();
+    status_watch_on = '0;
+    if (status_reads != 4 * STATUS_TRIALS)
+      report_error($sformatf("%0d STATUS reads at frame changes, not %0d", status_reads, 4 * STATUS_TRIALS));
+  endtask
+
+  // Camera 1's line 0 starts while clk_core is stopped, in r2, from 20 ns before until 60 ns after it reaches the pins.
+  // The port FIFO holds the few entries that arrive meanwhile, so the line is kept, and line 1 outputs row 0. Short
+  // stops follow while cameras 1 to 4 are all inside line 0, each leaving a few entries more in their FIFOs than the
+  // reader keeps there, but no more than they hold.
+  //
+  // Cameras 1 and 2 then end line 1 200 ns apart while grants are held, with clk_core stopped over camera 2's last
+  // entries. These wait in its FIFO and are written in one burst when clk_core runs again, so camera 2's last word
+  // follows its second last by 2 cycles, where camera 1's follows by 11 (two rx_clk cycles). Camera 2's stamp is then 147
+  // cycles after camera 1's, and its deadline offset is 151 cycles shorter, so its row must come out first; stamps taken
+  // at the second last word would put camera 1 first by 5 cycles.
+  task automatic stops_around_lines();
+    realtime start;
+    realtime at;
+    int rows_before [5];
+    int lines_before [5];
+    for (int k = 1; k < 5; k++) begin
+      rows_before[k] = stream_rows_per_camera[k];
+      lines_before[k] = lines_logged(k);
+    end
+    reg_write(camera_address(1, CAM_DEADLINE), DEADLINE_DEFAULT);
+    reg_write(camera_address(2, CAM_DEADLINE), DEADLINE_DEFAULT - 151);
+    start = 1000.0 * $ceil(($realtime + 200.0) / 1000.0);
+    plans[1].push_back(make_plan(start, 2, 700));
+    plans[2].push_back(make_plan(start + 200.0, 2, 700));
+    plans[3].push_back(make_plan(start + 400.0, 2, 700));
+    plans[4].push_back(make_plan(start + 600.0, 2, 800));
+
+    // camera 1's line 0 reaches the pins seven rx_clk cycles after frame valid
+    @(posedge cam_fv[1]);
+    at = $realtime + 7 * RX_PERIOD;
+    while ($realtime < at - 20.0) #1.0;
+    clk_b_run = 0;
+    while ($realtime < at + 60.0) #1.0;
+    clk_b_run = 1;
+
+    for (int i = 0; i < 6; i++) begin
+      while ($realtime < start + 800.0 + 300.0 * i) #1.0;
+      clk_b_run = 0;
+      #35.0;
+      clk_b_run = 1;
+    end
+
+    // grants held after camera 4's line 0 is granted and before cameras 1 and 2 end line 1
+    while ($realtime < start + 7600.0) #100.0;
+    reg_write(REG_CTRL, 32'h0);
+    if (lines_logged(1) != lines_before[1] + 1) report_error("camera 1's line 1 ended before grants were held");
+
+    // the stop, from 30 to 65 ns after line 1 ends at camera 2's pins
+    while (lines_logged(2) < lines_before[2] + 2) #1.0;
+    at = $realtime;
+    while ($realtime < at + 30.0) #1.0;
+    clk_b_run = 0;
+    while ($realtime < at + 65.0) #1.0;
+    clk_b_run = 1;
+    #300.0;
+    reg_write(REG_CTRL, 32'h1);
+
+    wait_cameras_idle();
+    wait_stream_quiet(1000.0);
+    check_counters();
+    for (int k = 1; k < 5; k++) begin
+      if (stream_rows_per_camera[k] != rows_before[k] + 1 + (k == 4))
+        report_error($sformatf("camera %0d sent %0d rows from a frame of two lines around clk_core stops", k,
+                               stream_rows_per_camera[k] - rows_before[k]));
+    end
+    if (corners[2].size() > 0 && corners[1].size() > 0 &&
+        corners[2][corners[2].size() - 1].position > corners[1][corners[1].size() - 1].position)
+      report_error("camera 1's row 0 came out ahead of camera 2's, whose deadline is earlier");
+    reg_write(camera_address(2, CAM_DEADLINE), DEADLINE_DEFAULT);
+  endtask
+
+  // STATUS at frame changes in r1, then clk_core stopped around a line's start and a line's end in r2
+  task automatic test_stops();
+    power_on(0, 8'hF0);
+    random_setups();
+    apply_all_setups(8'hF0);
+    time_limit = $realtime + 50000.0;
+    status_at_frame_changes();
+
+    // the frame ends of cameras 4 to 7 are through the port pipelines before their clocks stop
+    #200.0;
+    rx_run = 8'h1E;
+    for (int k = 1; k < 4; k++) apply_setup(k);
+    clk_b_run = 1;
+    #20.0;
+    select_clock(1);
+    stops_around_lines();
+  endtask
+
   // MAIN
   initial begin
     for (int k = 0; k < CAMERAS; k++) begin
@@ -1997,6 +2213,7 @@ module lsched_tb;
       "reset_rx": test_reset_rx();
       "reset_ahb": test_reset_ahb();
       "reset_all": test_reset_all();
+      "stops": test_stops();
       default: report_error($sformatf("no test named %s", test));
     endcase
     $display("rows %0d, checked %0d, at %0.1f us", u_sink.rows_seen, u_sink.rows_matched, $realtime / 1000.0);
