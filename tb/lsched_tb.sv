@@ -2169,6 +2169,7 @@ module lsched_tb;
   // STATUS at frame changes in r1, then clk_core stopped around a line's start and a line's end in r2
   task automatic test_stops();
     power_on(0, 8'hF0);
+    u_sink.restart_phases();
     random_setups();
     apply_all_setups(8'hF0);
     time_limit = $realtime + 50000.0;
