@@ -2184,6 +2184,8 @@ module lsched_tb;
     stops_around_lines();
   endtask
 
+`include "tb/lsched_tb_known.sv"
+
   // MAIN
   initial begin
     for (int k = 0; k < CAMERAS; k++) begin
@@ -2214,6 +2216,8 @@ module lsched_tb;
       "reset_ahb": test_reset_ahb();
       "reset_all": test_reset_all();
       "stops": test_stops();
+      "known_tiny_line": test_known_tiny_line();
+      "known_black_window": test_known_black_window();
       default: report_error($sformatf("no test named %s", test));
     endcase
     $display("rows %0d, checked %0d, at %0.1f us", u_sink.rows_seen, u_sink.rows_matched, $realtime / 1000.0);
