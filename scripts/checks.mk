@@ -147,6 +147,55 @@ check-exceptions-refuses:
 	  echo "the bench passed scan_en high in r1"; exit 1; fi
 	grep -m 3 "EXCEPTION scan_off" $(CHECKS)/bad/scan_en/run.log
 
+# KNOWN FAULTS
+# Directed bench tests that fail on the released partition RTL, each listed in signoff/pending until the RTL is
+# mended. Each runs alone on the RTL in the simulator and in Verilator, as sign-off builds the bench, and passes only
+# with its own KNOWN PASS line, BENCH PASS and a clean exit; a missing line, a crash or the time limit is a failure.
+# KNOWN_RTL takes another copy of the RTL, such as a trial mend, and KNOWN_ARGS more plusargs, such as +seed=3.
+KNOWN ?= $(CHECKS)/known
+KNOWN_TESTS := known_tiny_line known_black_window
+KNOWN_THREADS ?= 3
+KNOWN_SECONDS ?= 900
+KNOWN_ARGS ?=
+KNOWN_RTL ?= $(sort $(PORT_RTL) $(TOP_RTL))
+KNOWN_BENCH := model/lsched_model_pkg.sv tb/lsched_tb_pkg.sv tb/lsched_tb_ahb.sv tb/lsched_tb_camera.sv \
+  tb/lsched_tb_sink.sv tb/lsched_tb_exceptions.sv tb/lsched_tb.sv
+KNOWN_KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+
+.PHONY: check-known-faults
+
+# About two minutes on three threads, and only again when a source changes.
+$(KNOWN)/verilator/lsched_tb: $(KNOWN_RTL) $(SRAM_MODELS) $(KNOWN_BENCH) tb/lsched_tb_known.sv
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -j $(KNOWN_THREADS) --top-module lsched_tb --Mdir $(@D)/obj -o $(abspath $@) \
+	  $(KNOWN_KIT_MODELS) $(SRAM_MODELS) $(KNOWN_RTL) $(KNOWN_BENCH) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+check-known-faults: CHECK_THREADS = $(KNOWN_THREADS)
+check-known-faults: tb/lsched_tb_known.sv $(KNOWN)/verilator/lsched_tb
+	@mkdir -p $(KNOWN)/sim
+	printf '%s\n' $(foreach model,$(KNOWN_KIT_MODELS),$(CHECK_SIM_LIBRARY) $(model)) $(KNOWN_RTL) \
+	  $(foreach model,$(SRAM_MODELS),$(CHECK_SIM_LIBRARY) $(model)) $(KNOWN_BENCH) > $(KNOWN)/sim/files.f
+	@status=0; \
+	judge() { \
+	  verdict=$$(grep -m 1 "^KNOWN $$1 " $$3); \
+	  if [ $$4 -eq 0 ] && [ "$$verdict" = "KNOWN $$1 PASS" ] && grep -q "^BENCH PASS" $$3; then \
+	    echo "$$1, $$2: pass, $$5 s"; \
+	  else \
+	    echo "$$1, $$2: FAIL, $$5 s, exit $$4: $${verdict:-no verdict line}"; status=1; \
+	  fi; \
+	}; \
+	for test in $(KNOWN_TESTS); do \
+	  start=$$(date +%s); \
+	  if timeout $(KNOWN_SECONDS) $(call CHECK_SIM_RUN,$(KNOWN)/sim/files.f,lsched_tb) +test=$$test $(KNOWN_ARGS) \
+	      +period_ns=0.943 > $(KNOWN)/sim/$$test.log 2>&1; then code=0; else code=$$?; fi; \
+	  judge $$test simulator $(KNOWN)/sim/$$test.log $$code $$(( $$(date +%s) - start )); \
+	  start=$$(date +%s); \
+	  if timeout $(KNOWN_SECONDS) $(KNOWN)/verilator/lsched_tb +test=$$test $(KNOWN_ARGS) +period_ns=0.943 \
+	      > $(KNOWN)/verilator/$$test.log 2>&1; then code=0; else code=$$?; fi; \
+	  judge $$test Verilator $(KNOWN)/verilator/$$test.log $$code $$(( $$(date +%s) - start )); \
+	done; \
+	exit $$status
+
 # REFUSALS
 # Each check must fail on a bad input made from the good one by a generator in tests/cases.
 checks-refuse: check-clocks-refuses check-flat-timing-refuses check-vt-refuses check-floorplan-refuses \
