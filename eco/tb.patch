@@ -153,10 +153,10 @@
      while (u_sink.beat_index < 300) @(negedge m_axis_aclk);
      hresetn = 0;
      rx_rst_seq_n = '0;
-@@ -2214,6 +2240,10 @@
-       "reset_ahb": test_reset_ahb();
-       "reset_all": test_reset_all();
+@@ -2219,6 +2245,10 @@
        "stops": test_stops();
+       "known_tiny_line": test_known_tiny_line();
+       "known_black_window": test_known_black_window();
 +      "late": begin
 +        power_on();
 +        u_late.test_late();
