@@ -148,3 +148,44 @@ count of each synthesis in the run table, and sign-off checks by name.
      - minor
      - Camera register accesses run only between pass sequences.
      - ``workload`` (ROWS reads during traffic); ``context_pass``
+   * - L1
+     - Release 1.1. The first draft of the late-grant plan named ``pass_camera`` as the camera
+       to set. In ``lsched_top`` that net belongs to the context unit's descriptor and still holds
+       an earlier pass's camera in the cycle after a decision, so LATE would be set for the wrong
+       camera.
+     - serious
+     - The scheduler sets the bit from its own ``pass_camera`` register (``request_camera`` at
+       the top) in its ``late_event`` output, and the interface note says which signal it is.
+     - ``late`` (each camera late alone, late winner against an on-time loser on the other half
+       of the tree, and the reverse)
+   * - L2
+     - Release 1.1. The interface note first timed the slack from "the decision", which no pin
+       shows, and left the cycle of the time base and of ``DEADLINE[k]`` one count apart between
+       the note and the plan.
+     - minor
+     - The note takes the time base and ``DEADLINE[k]`` seven cycles before ``grant`` is high at
+       the port's pin; the plan gives ``req_stamp + DEADLINE[k] - now(0) + 4`` and its cycles.
+     - ``late`` (slack well on each side of zero); the ``late`` mutants of the sign select and the
+       holdoff condition
+   * - L3
+     - Release 1.1. The plan left bits [23:17], the cycle of the event against a clearing write,
+       irq's latency and the effect of hresetn on the new bits unstated.
+     - minor
+     - The interface note states each: [23:17] read 0, the event is the cycle before the bit reads
+       1, irq follows one clk_core and two to three hclk cycles later, hresetn leaves the bits.
+     - ``late`` (clears swept over late grants, irq with and without the enable); ``registers``
+       (IRQ_ENABLE reads 0xFF01FFFF after all ones); ``reset_ahb`` and ``reset_core``
+   * - L4
+     - Release 1.1. With the reset ``DEADLINE`` the sustained workload must never set LATE; a
+       flush raised at every frame end could queue behind eight lines and be late.
+     - minor
+     - With the default ``STOP.CYCLES`` a flush is raised only when a camera stops. The last of
+       eight frame-aligned lines keeps about 1,380 cycles of slack in r1 and r2.
+     - ``workload`` and ``switch_workload`` (LATE read 0 at the end)
+   * - L5
+     - Release 1.1 ECO. The first net goal (400 rerouted) was below what the change itself
+       implies, and the router renews the patches of every net it loads.
+     - serious
+     - The goal is twice an estimate of about 450 nets, and the ECO stage holds every untouched net
+       of 1.0 as special wires during the route.
+     - sign-off ``goals`` and ``frozen`` on ``lsched_top_eco``

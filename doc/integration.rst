@@ -383,7 +383,7 @@ source samples it through its own synchronizer:
 3. ``STATUS.CLK_B`` follows through a synchronizer on clk_core.
 
 The handover takes about 6.6 ns plus the old gate's low phase. Every clk_core high and low phase is
-at least half a clk_a period (471 ps), and no line is lost. The core needs no reset or drain, and
+at least half a clk_a period (471.5 ps), and no line is lost. The core needs no reset or drain, and
 clk_core keeps running through a core reset.
 
 On the stream, ``m_axis_aclk`` stops low for a few source cycles and then runs at the new period.
@@ -391,10 +391,14 @@ No beat changes while it is stopped, and a beat that is valid stays valid with i
 is taken, as AXI4-Stream requires. The sink must accept the pause and the change of period; from
 then on the r2 (or r1) budgets apply. The bench switches r1 to r2 and back twice while eight
 cameras run at the real line period, checks ``STATUS.CLK_B`` 1 us after each change, checks every
-row in order, and fails on an ``m_axis_aclk`` phase narrower than 471 ps. ``make switch-test``
-runs it with every switch inside a line of every camera, on the RTL and on the final netlists; in
-runs 011 and 012 clk_core stopped low for 2.5 to 4.0 ns at each switch, the narrowest phases were
-471 ps high and 472 ps low, and no line was lost, repeated or late. The chip's timing uses
+row in order, and fails on an ``m_axis_aclk`` phase narrower than the drawn half clk_a period of
+471.5 ps. ``make switch-test`` runs twelve switches under the sustained workload with the cameras
+staggered: four inside a line of every camera, and eight placed on a streaming row with
+``m_axis_tready`` high and inside a stall (both directions), a context restore and save, the gap
+after a line period's last row and a grant. In run 013 on the RTL and the 1.0 netlists, and in run
+014 on the 1.1 netlists, every switch landed where it was placed, clk_core stopped low for 2.4 to
+4.4 ns, the narrowest phases at the mux and at ``m_axis_aclk`` were 471.5 ps high and low on a
+100 fs step, and no line was lost, repeated or late. The chip's timing uses
 the r1 and r2 constraints as two modes; the switch itself is no timing mode.
 
 Scan
@@ -523,7 +527,7 @@ Release 1.1
 Release 1.1 adds the late-grant interrupts to the top. It is an ECO of the routed 1.0 top, made by
 ``scripts/eco.mk`` and ``flow/lsched_top_eco/eco.tcl``, and the block keeps its name
 ``lsched_top`` and its ports. The ECO added 176 cells and removed 42. Every other cell of 1.0
-stayed where it was, and 1,954 nets were routed again.
+stayed where it was, and the wires of 521 nets changed, new and removed ones included (run 014).
 
 ``make handoff`` writes the views of 1.1 into ``build/handoff/lsched_top_eco/``, beside the two
 folders of 1.0, with the same views and the same file names (``lsched_top.lef``,
@@ -593,5 +597,6 @@ first synchronizer stage.
      - 18.302, scan_clk
      - 20.052, scan_clk
 
-The new registers are scan flops, each stitched into a chain of its own clock in the top. The
-chain lengths in the scan table are those of release 1.0.
+The new registers are scan flops on clk_core leaves of the top, and all 19 went into chain 17,
+which in 1.1 holds 3,321 registers (1.0: 3,302) and becomes inverting. Every other chain keeps its
+length and sense. The scan check of run 014 flushed all 20 chains of the 1.1 netlist.

@@ -254,6 +254,30 @@ the stage that measures them has run.
      - 0 (443 of 2,214 windows)
      - 5,897 cells (top's own), 217,194 die
      - 42,736 cells
+   * - 013
+     - 8714e97
+     - both
+     - bench only: ``--only lock,design,bench,coverage,mutants`` with the stops run and twelve
+       switches; mutants partition 29 of 30 and 19 of 20, top 29 of 30 and 16 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 014
+     - 8f202a3
+     - lsched_top (1.1 ECO)
+     - trial 4 of the late-grant ECO on the 1.0 routed top: sign-off's layout, timing and logic
+       checks pass, bench not yet patched
+     - +26.9 / +186.5
+     - 0 / 0
+     - +17.3 (shift, FF)
+     - 0
+     - 0 (router)
+     - 5,911.5 cells (top's own)
+     - 176 added, 42 removed
 
 Rows marked "402be2d + flow" ran on that commit with the clock tree, routing and
 final stages added to the flow. Cells count neither taps nor fillers.
@@ -280,3 +304,6 @@ Records:
   RTL and the final netlists.
 - ``012-release.rst``: where the top's r1 margin went, the routed ECO that gives it back, and the
   release runs of both levels.
+- ``013-testbench.rst``: tests for the surviving mutants, switches inside busy passes, the pulse
+  limit at exactly half a clk_a period, and two faults of the partition that the new tests found.
+- ``014-eco-1.1.rst``: the late-grant interrupts of release 1.1 as an ECO on the routed 1.0 top.
