@@ -5,7 +5,7 @@ The plan was reviewed by reading and arithmetic against the requirements before 
 began, and again after a second reading of the fixed plan. Each row gives a case that fails, how
 serious it is, the fix adopted or the reason for none, and the test or run that covers it. Runs
 named in the last column are those of the testbench (``workload``, ``switch``, ``reset_core``, ``reset_r2``, ``reset_rx``, ``reset_ahb``, ``reset_all``,
-``stall``, ``lines``, ``border``), the Murphi models (``line_link``, ``context_pass``), the cell
+``stall``, ``lines``, ``border``, ``stops``, and ``late`` in the release 1.1 bench of ``eco/tb.patch``), the Murphi models (``line_link``, ``context_pass``), the cell
 count of each synthesis in the run table, and sign-off checks by name.
 
 .. list-table::
@@ -181,7 +181,7 @@ count of each synthesis in the run table, and sign-off checks by name.
      - minor
      - With the default ``STOP.CYCLES`` a flush is raised only when a camera stops. The last of
        eight frame-aligned lines keeps about 1,380 cycles of slack in r1 and r2.
-     - ``workload`` and ``switch_workload`` (LATE read 0 at the end)
+     - ``workload`` and ``switch`` of the 1.1 bench (LATE reads 0 at the end)
    * - L5
      - Release 1.1 ECO. The first net goal (400 rerouted) was below what the change itself
        implies, and the router renews the patches of every net it loads.
