@@ -585,17 +585,17 @@ first synchronizer stage.
      - 29.449, clk_core
      - 30.087, clk_core
      - 57.433, clk_core
-     - 57.425, clk_core
+     - 57.423, clk_core
    * - r2
      - 189.099, clk_core
-     - 191.161, clk_core
+     - 191.133, clk_core
      - 57.433, clk_core
-     - 57.425, clk_core
+     - 57.423, clk_core
    * - shift
      - 730.603, path delay
-     - 730.613, path delay
+     - 730.609, path delay
      - 18.302, scan_clk
-     - 20.052, scan_clk
+     - 20.241, scan_clk
 
 The new registers are scan flops on clk_core leaves of the top, and all 19 went into chain 17,
 which in 1.1 holds 3,321 registers (1.0: 3,302) and becomes inverting. Every other chain keeps its

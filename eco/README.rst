@@ -129,3 +129,6 @@ synchronizer, about 130 um from the interrupt registers, so the copied AND-OR dr
 into it. 1.0 nets that gain a load (``slack_l2[*][23]``, ``index_l3[2]``, the ``bus_addr`` bits)
 lie on 1.0 paths that the stage does not repair, so their slack is compared with 1.0's at
 sign-off.
+
+In run 014 the whole sign-off of ``signoff/lsched_top_eco.toml`` gave SIGNOFF PASS (30 checks), and
+every own check passed on the ECO'd top; ``runs/014-eco-1.1.rst`` has the trials and figures.

@@ -101,3 +101,44 @@ trunks were not the cause. The capture leaf's wire is unchanged; the upstream ne
 (49.4 to 55.0 fF), and we did not find why. We
 kept the 1.7 ps: the margin stays +17.3 ps, and taking it back needs a hold buffer on the 1.0 scan
 input chain, a change of a 1.0 net that this ECO was not to make.
+
+The whole sign-off
+------------------
+
+After the patched bench was rebased (6371c50) and the stops run's phase record was mended
+(c46c00c), ``signoff run signoff/lsched_top_eco.toml --record -j 12`` ran in the working checkout
+at d1ba2f7 on the layout of trial 5 (made by ``make lsched_top_eco`` at d98a763), with the 1.0
+partition. 88 minutes::
+
+   PASS  bench        26 of 26 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  goals        8 of 8 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lsched_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Figures: setup r1 / r2 / shift at SS +26.7 / +186.3 / +731.0 ps, worst hold +17.3 ps (shift, FF),
+IR 1.79%, power 154.8 mW (estimates, as for 1.0), cells added 176, removed 42, moved 0, resized 0,
+nets rerouted 508. The mutant draw and its five survivors are those of the 1.0 top; none falls in
+the new logic, which the ``late`` run was tried against with thirteen hand-made mutants of the
+patched RTL, of which twelve failed it (the thirteenth, a clear that wins over a set in the same
+cycle, only moves a sweep step by one cycle, and no pin can place a clear in that cycle). A first
+whole run at 77d2777 failed gatesim on the stops run and was stopped.
+
+Own checks on the ECO'd top (``make eco-checks``, build/checks_eco): clocks (clk_core 383.0 ps
+insertion, 69.9 ps skew at SS), flat timing (setup r1 SS +26.9 ps, hold shift SS +18.8 and FF +12.7
+ps), SLVT 5.82%, floorplan, scan flush of all 20 chains (chain 17 now 3,321 flops, inverting), the
+four-state reset run on the patched RTL and the exception proofs all pass. ``make
+switch-test-netlist SWITCH_TOP_NETLIST=build/lsched_top_eco/6_final.v`` passed with the 1.0 bench
+at fd91bf5 (all twelve landings reached, narrowest phases 471.5 ps). ``make handoff`` wrote the
+ECO'd top's fourteen views into build/handoff/lsched_top_eco.
+
+Not run: a clean-checkout ``make signoff`` that builds 1.0 and the ECO and signs off all three;
+the switching test with the patched bench (its late checks are in ``test_switch``, which sign-off
+ran on the netlists in gatesim); the ECO's mutants with ``--seed 2`` on the final bench (on the
+bench without the stops run that draw caught 24 of 30, under the bar, all survivors in 1.0 logic).

@@ -278,6 +278,17 @@ the stage that measures them has run.
      - 0 (router)
      - 5,911.5 cells (top's own)
      - 176 added, 42 removed
+   * - 014
+     - d98a763 layout
+     - lsched_top (1.1 ECO)
+     - whole sign-off of ``lsched_top_eco`` with ``--record``: SIGNOFF PASS; own checks pass
+     - +26.7 / +186.3
+     - 0 / 0
+     - +17.3 (shift, FF)
+     - 0
+     - 0 (443 of 2,214 windows)
+     - 5,913.8 cells (top's own)
+     - 176 added, 42 removed
 
 Rows marked "402be2d + flow" ran on that commit with the clock tree, routing and
 final stages added to the flow. Cells count neither taps nor fillers.

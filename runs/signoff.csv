@@ -29,3 +29,18 @@ lsched_top,setup_slack_ns,0.02394
 lsched_top,synth_cells,24654
 lsched_top,timed_endpoints,49262
 lsched_top,wire_length_um,756714
+lsched_top_eco,bench_line_cycles,960
+lsched_top_eco,bench_line_gap,0
+lsched_top_eco,cell_area_um2,5913.76
+lsched_top_eco,core_area_um2,215164
+lsched_top_eco,die_area_um2,217194
+lsched_top_eco,excepted_endpoints,512
+lsched_top_eco,exceptions,14
+lsched_top_eco,hold_slack_ns,0.017299
+lsched_top_eco,max_delays_ns,2.193
+lsched_top_eco,period_ns,0.943
+lsched_top_eco,power_mw,154.768
+lsched_top_eco,setup_slack_ns,0.026697
+lsched_top_eco,synth_cells,24506
+lsched_top_eco,timed_endpoints,49376
+lsched_top_eco,wire_length_um,762085
