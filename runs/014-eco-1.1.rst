@@ -107,7 +107,7 @@ The whole sign-off
 
 After the patched bench was rebased (6371c50) and the stops run's phase record was mended
 (c46c00c), ``signoff run signoff/lsched_top_eco.toml --record -j 12`` ran in the working checkout
-at d1ba2f7 on the layout of trial 5 (made by ``make lsched_top_eco`` at d98a763), with the 1.0
+at c46c00c on the layout of trial 5 (made by ``make lsched_top_eco`` at d98a763), with the 1.0
 partition. 88 minutes::
 
    PASS  bench        26 of 26 items passed
