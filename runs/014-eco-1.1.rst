@@ -105,7 +105,7 @@ input chain, a change of a 1.0 net that this ECO was not to make.
 The whole sign-off
 ------------------
 
-After the patched bench was rebased (6371c50) and the stops run's phase record was mended
+After the patched bench was rebased (77d2777) and the stops run's phase record was mended
 (c46c00c), ``signoff run signoff/lsched_top_eco.toml --record -j 12`` ran in the working checkout
 at c46c00c on the layout of trial 5 (made by ``make lsched_top_eco`` at d98a763), with the 1.0
 partition. 88 minutes::
