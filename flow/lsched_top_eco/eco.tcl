@@ -358,39 +358,42 @@ proc near_new_cell {bins bin x0 y0 x1 y1} {
   return 0
 }
 
+proc shape_via {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  return $via
+}
+
+proc lower_wire_near_new_cell {net bins bin shape iterator} {
+  if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
+    return 0
+  }
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set layer [[[shape_via $shape] getBottomLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer in {M1 M2 M3 V0 V1 V2} && [near_new_cell $bins $bin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc hold_wires {touched start_cells} {
   set bin [dbu 5.0]
   set bins [new_cell_bins $start_cells [dbu 1.0] $bin]
-  set lower {M1 M2 M3 V0 V1 V2}
   set held {}
   set freed {}
   set shape [odb::dbShape]
   set iterator [odb::dbWireShapeItr]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
-    set near 0
-    $iterator begin [$net getWire]
-    if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
-      set iterator_done 1
-    } else {
-      set iterator_done 0
-    }
-    while {!$iterator_done && [$iterator next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer [[$via getBottomLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      if {$layer in $lower && [near_new_cell $bins $bin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        set near 1
-        break
-      }
-    }
-    if {$near} {
+    if {[lower_wire_near_new_cell $net $bins $bin $shape $iterator]} {
       lappend freed [$net getName]
       continue
     }
@@ -399,11 +402,7 @@ proc hold_wires {touched start_cells} {
     while {[$iterator next $shape]} {
       if {[$shape isVia]} {
         lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $copy $via $x $y NONE
+        odb::dbSBox_create $copy [shape_via $shape] $x $y NONE
       } else {
         odb::dbSBox_create $copy [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
@@ -431,16 +430,7 @@ detailed_route -bottom_routing_layer M1 -top_routing_layer $top_routing_layer -o
 release_wires $held
 
 # RECORD
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_cells $name]} continue
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict get $start_cells $name] ne $now} {
-    puts "eco: cell $name of 1.0 changed or moved: [dict get $start_cells $name] to $now"
-    incr moved
-  }
-}
+set moved [llength [moved_cells $start_cells "routing"]]
 set record [open $report_dir/eco_record.txt w]
 set added_count 0
 foreach inst [$block getInsts] {
