@@ -88,3 +88,23 @@ eco-checks: $(ECO_TOP)/6_final.odb
 	  fi; \
 	done; \
 	exit $$status
+
+# SWITCHING TEST OF THE ECO'D TOP
+# The switching test on the patched RTL and bench, then on the ECO'd top's final netlist with the 1.0
+# partition's, in a folder of its own.
+ECO_SWITCH := $(BUILD)/switch_eco
+ECO_SWITCH_BENCH := $(addprefix $(ECO_SRC)/,model/lsched_model_pkg.sv tb/lsched_tb_pkg.sv tb/lsched_tb_late.sv \
+  tb/lsched_tb_ahb.sv tb/lsched_tb_camera.sv tb/lsched_tb_sink.sv tb/lsched_tb_exceptions.sv tb/lsched_tb.sv \
+  tb/lsched_tb_switch_check.sv tb/lsched_switch_tb.sv)
+
+.PHONY: eco-switch-test eco-switch-test-rtl eco-switch-test-netlist
+
+eco-switch-test: eco-switch-test-rtl eco-switch-test-netlist
+
+eco-switch-test-rtl: $(ECO)/lsched_top.json
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory switch-test-rtl SWITCH=$(ECO_SWITCH) \
+	  SWITCH_BENCH="$(ECO_SWITCH_BENCH)" PORT_RTL="$(addprefix $(ECO_SRC)/,$(PORT_RTL))" TOP_RTL="$(ECO_TOP_RTL)"
+
+eco-switch-test-netlist: $(ECO)/lsched_top.json
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory switch-test-netlist SWITCH=$(ECO_SWITCH) \
+	  SWITCH_BENCH="$(ECO_SWITCH_BENCH)" SWITCH_TOP_NETLIST=$(ECO_TOP)/6_final.v
