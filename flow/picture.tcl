@@ -9,10 +9,58 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF_IN)
 
+# NEW CELLS
+# With BASE_DEF, the cells that the base layout lacks are highlighted.
+if {[info exists ::env(BASE_DEF)]} {
+  set base [dict create]
+  set file [open $::env(BASE_DEF)]
+  set inside 0
+  while {[gets $file line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+      set inside 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+      break
+    } elseif {$inside && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
+      dict set base $name 1
+    }
+  }
+  close $file
+  set new 0
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set area {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && ![dict exists $base [$inst getName]]} {
+      gui::highlight_inst [$inst getName] 0
+      incr new
+      set box [$inst getBBox]
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$area eq {}} {
+        set area $corners
+      } else {
+        set area [list [expr min([lindex $area 0], [lindex $corners 0])] [expr min([lindex $area 1], [lindex $corners 1])] \
+                       [expr max([lindex $area 2], [lindex $corners 2])] [expr max([lindex $area 3], [lindex $corners 3])]]
+      }
+    }
+  }
+  puts "highlighted $new cells that the base layout lacks"
+  if {$new == 0} {
+    error "no cell differs from the base layout"
+  }
+
+  # The picture shows the new cells' bounding box and 10 um around it.
+  set margin [expr 10 * $units]
+  set area [list [expr ([lindex $area 0] - $margin) / double($units)] [expr ([lindex $area 1] - $margin) / double($units)] \
+                 [expr ([lindex $area 2] + $margin) / double($units)] [expr ([lindex $area 3] + $margin) / double($units)]]
+  puts "picture area $area um"
+  set area_option [list -area $area]
+} else {
+  set area_option {}
+}
+
 # PICTURE
 # Macros and cells without the power grid, the wires, the filler and the taps. At these
 # resolutions a row is less than a pixel high, and only the detailed view still draws the cells.
-save_image -resolution $::env(RESOLUTION) \
+save_image -resolution $::env(RESOLUTION) {*}$area_option \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {{Shape Types/Special Routing/*} false} \
@@ -22,3 +70,4 @@ save_image -resolution $::env(RESOLUTION) \
   -display_option {Instances/Physical/Welltap false} \
   -display_option {{Misc/Detailed view} true} \
   $::env(PNG_OUT)
+exit

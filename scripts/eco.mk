@@ -108,3 +108,14 @@ eco-switch-test-rtl: $(ECO)/lsched_top.json
 eco-switch-test-netlist: $(ECO)/lsched_top.json
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory switch-test-netlist SWITCH=$(ECO_SWITCH) \
 	  SWITCH_BENCH="$(ECO_SWITCH_BENCH)" SWITCH_TOP_NETLIST=$(ECO_TOP)/6_final.v
+
+# PICTURE
+# The ECO'd top around its new cells, which are highlighted; the highlight needs the GUI, which runs offscreen.
+.PHONY: eco-picture
+pictures: eco-picture
+
+eco-picture: $(ECO_TOP)/6_final.odb
+	mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen $(TOP_ENV) DEF_IN=$(ECO_TOP)/6_final.def BASE_DEF=$(TOP)/6_final.def \
+	  PNG_OUT=$(CURDIR)/doc/images/lsched_top_eco.png RESOLUTION=0.08 openroad -gui -no_init flow/picture.tcl > $(ECO_TOP)/logs/picture.log 2>&1
+	grep "^highlighted" $(ECO_TOP)/logs/picture.log
