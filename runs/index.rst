@@ -290,6 +290,18 @@ the stage that measures them has run.
      - 5,913.8 cells (top's own)
      - 176 added, 42 removed
 
+   * - 015
+     - 660bab1
+     - both levels and the 1.1 ECO
+     - clean ``make signoff`` with the release bars: SIGNOFF PASS at all three; own checks pass
+     - +23.9 / +183.6 (1.0), +26.7 / +186.3 (ECO)
+     - 0 / 0
+     - +19.0 (1.0), +17.3 (ECO)
+     - 0
+     - 0
+     - as runs 012 and 014 (same DEFs)
+     - as runs 012 and 014
+
 Rows marked "402be2d + flow" ran on that commit with the clock tree, routing and
 final stages added to the flow. Cells count neither taps nor fillers.
 
@@ -318,3 +330,5 @@ Records:
 - ``013-testbench.rst``: tests for the surviving mutants, switches inside busy passes, the pulse
   limit at exactly half a clk_a period, and two faults of the partition that the new tests found.
 - ``014-eco-1.1.rst``: the late-grant interrupts of release 1.1 as an ECO on the routed 1.0 top.
+- ``015-release-1.1.rst``: the clean ``make signoff`` of both 1.0 levels and the 1.1 ECO, the
+  switching test with the patched bench, and the hand-off.
