@@ -63,7 +63,7 @@
      $display("narrowest m_axis_aclk phases: high %0.3f ns, low %0.3f ns", u_sink.narrowest_high, u_sink.narrowest_low);
      if (steps(u_sink.narrowest_high) < steps(clk_a_high) || steps(u_sink.narrowest_low) < steps(clk_a_high))
        report_error($sformatf("an m_axis_aclk phase is narrower than %0.4f ns", clk_a_high));
-@@ -1302,8 +1314,8 @@
+@@ -1340,8 +1352,8 @@
      reg_write(port_address(4, PORT_STOP), 32'h00FEDCBA);
      reg_expect(port_address(4, PORT_BLACK_0), 32'h01230456, 32'h0FFF0FFF);
      reg_expect(port_address(4, PORT_STOP), 32'h00FEDCBA, 32'hFFFFFF);
@@ -74,7 +74,7 @@
      if (irq !== 1'b0) report_error("irq high with no status bit set");
      reg_write(REG_IRQ_ENABLE, 32'h0);
  
-@@ -1443,7 +1455,8 @@
+@@ -1481,7 +1493,8 @@
    task automatic check_defaults_after_core_reset(bit [7:0] mask);
      reg_expect(REG_CTRL, 0, 32'h1, "CTRL after core reset");
      reg_expect(REG_ROWS, 0, 32'hFFFFFFFF, "ROWS after core reset");
@@ -84,7 +84,7 @@
      for (int k = 0; k < CAMERAS; k++) begin
        if (!mask[k]) continue;
        reg_expect(camera_address(k, CAM_GAIN_R), 'h100, 32'hFFFF, "GAIN_R after core reset");
-@@ -1492,6 +1505,8 @@
+@@ -1530,6 +1543,8 @@
        report_error($sformatf("%s: first read after core reset: %s", where, response_name(response)));
      $display("[%0t] %s: access in flight %s, first access after release %s", $realtime, where,
               response_name(in_flight), response_name(response));
@@ -93,7 +93,7 @@
      wait_core_ready();
      check_defaults_after_core_reset(mask);
      apply_all_setups_in_traffic(mask);
-@@ -1548,13 +1563,16 @@
+@@ -1586,13 +1601,16 @@
      period = 600;
      power_on(0, 8'h01);
      random_setups();
@@ -111,7 +111,7 @@
      core_reset_in_traffic("r1", 8'h01);
      wait_cameras_idle();
  
-@@ -1898,13 +1916,16 @@
+@@ -1945,13 +1963,16 @@
      period = 600;
      power_on(0, 8'h40);
      random_setups();
@@ -129,7 +129,7 @@
      fork
        ahb_transfer(0, camera_address(6, CAM_GAIN_G), 0, 3'd2, 0, data, response);
        begin
-@@ -1916,6 +1937,8 @@
+@@ -1963,6 +1984,8 @@
        report_error($sformatf("read in flight at hresetn: %s 0x%08h", response_name(response), data));
      first_cycles_after_hreset(camera_address(6, CAM_DEADLINE), 32'(setups[6].deadline_offset));
      reg_expect(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID after hresetn");
@@ -138,7 +138,7 @@
  
      // in each cycle of a write and of a read
      hreset_sweep(1, ahb_wait_max + 3);
-@@ -1936,11 +1959,14 @@
+@@ -1983,11 +2006,14 @@
      period = 600;
      power_on(0, 8'h24);
      random_setups();
@@ -153,7 +153,7 @@
      while (u_sink.beat_index < 300) @(negedge m_axis_aclk);
      hresetn = 0;
      rx_rst_seq_n = '0;
-@@ -2219,6 +2245,10 @@
+@@ -2454,6 +2480,10 @@
        "stops": test_stops();
        "known_tiny_line": test_known_tiny_line();
        "known_black_window": test_known_black_window();

@@ -302,6 +302,18 @@ the stage that measures them has run.
      - as runs 012 and 014 (same DEFs)
      - as runs 012 and 014
 
+   * - 016
+     - f3928ff + bench
+     - both levels and the 1.1 ECO, bench only
+     - lock, design, bench, coverage and mutants in both draws; gatesim on the new bench
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 Rows marked "402be2d + flow" ran on that commit with the clock tree, routing and
 final stages added to the flow. Cells count neither taps nor fillers.
 
@@ -332,3 +344,4 @@ Records:
 - ``014-eco-1.1.rst``: the late-grant interrupts of release 1.1 as an ECO on the routed 1.0 top.
 - ``015-release-1.1.rst``: the clean ``make signoff`` of both 1.0 levels and the 1.1 ECO, the
   switching test with the patched bench, and the hand-off.
+- ``016-seed2-survivors.rst``: tests for the survivors of sign-off's second mutant draw.

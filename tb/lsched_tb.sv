@@ -1132,6 +1132,34 @@ module lsched_tb;
     end
     if (full_total == 0) report_error("the stall dropped no line, so the full ring was not reached");
     $display("lines dropped as FULL: %0d", full_total);
+    rx_run = 8'h80;
+    drops_behind_held_line(7);
+  endtask
+
+  // With grants held, line 0 of a frame waits whole in the ring and leaves no room for any line after it, so each of
+  // these is dropped as FULL. The lines come back to back, as many as take DROPS.FULL to 8.
+  task automatic drops_behind_held_line(int k);
+    int first;
+    int lines;
+    bit [31:0] drops_before;
+    bit [31:0] data;
+    reg_read(port_address(k, PORT_DROPS), drops_before);
+    lines = drops_before[15:0] < 7 ? 9 - int'(drops_before[15:0]) : 2;
+    reg_write(REG_CTRL, 32'h0);
+    first = history[k].size();
+    time_limit = $realtime + (lines + 2) * (GOOD + 2) * RX_PERIOD + 10000.0;
+    void'(add_frame(k, $realtime + 100.0, lines, GOOD + 2));
+    wait_cameras_idle();
+    if (history[k].size() != first + lines)
+      report_error($sformatf("camera %0d logged %0d of %0d lines behind a held line", k, history[k].size() - first, lines));
+    for (int i = first + 1; i < history[k].size(); i++) history[k][i].fate = FATE_DROPPED;
+    reg_write(REG_CTRL, 32'h1);
+    wait_stream_quiet(1000.0);
+    check_counters();
+    reg_read(port_address(k, PORT_DROPS), data);
+    if (data[15:0] != drops_before[15:0] + 16'(lines - 1))
+      report_error($sformatf("port %0d DROPS.FULL went from %0d to %0d behind a held line, not by %0d", k, drops_before[15:0],
+                             data[15:0], lines - 1));
   endtask
 
   // Short, long and stray lines, flushes, frame gaps, a ring that wraps many times, settings between frames
@@ -1149,6 +1177,7 @@ module lsched_tb;
     setups[0].defect_en = 1;
     setups[0].threshold = 200;
     setups[5].deadline_offset = 'h400;
+    setups[7].filter_bypass = 0;
     apply_all_setups();
     start = $realtime + 200.0;
     time_limit = start + 70000.0;
@@ -1216,9 +1245,14 @@ module lsched_tb;
       end
     join_none
 
-    // camera 7: receiver and shadow settings written during a frame apply from the next one
-    at = add_frame(7, start + 5600.0, 2, period);
-    void'(add_frame(7, at + 1000.0, 3, period));
+    // Camera 7: receiver and shadow settings written during a frame apply from the next one. Frame valid falls with the
+    // first frame's last line and rises again one cycle later, so that the filter still holds that line's last slot when
+    // the second frame, which bypasses the filter, reaches the black level stage.
+    plan = make_plan(start + 5600.0, 3, period);
+    plan.tail = 0;
+    plan.joined = 1;
+    plans[7].push_back(plan);
+    plans[7].push_back(make_plan(start + 5600.0, 3, period));
     while (checkers[7].rows_checked < 1) #200.0;
     reg_write(port_address(7, PORT_CTRL), {29'b0, 1'b1, 1'b1, 1'b1});
     reg_write(port_address(7, PORT_BLACK_1), 32'h00200040);
@@ -1236,11 +1270,15 @@ module lsched_tb;
     expect_rows(4, 2, "frames of bad lines");
     expect_rows(5, 7, "wrapping ring");
     expect_rows(6, 2, "long lines");
-    expect_rows(7, 4, "settings between frames");
+    expect_rows(7, 5, "settings between frames");
     for (int f = 0; f < 2; f++) begin
       if (checkers[2].rows_of_frame[f] != 2)
         report_error($sformatf("camera 2 frame %0d of two lines gave %0d rows", f, checkers[2].rows_of_frame[f]));
     end
+
+    // camera 6's second frame is counted in the bank that the swap after its long lines cleared
+    rx_run = '0;
+    checks::check_histogram(6);
   endtask
 
   // REGISTER RULES
@@ -1767,6 +1805,15 @@ module lsched_tb;
     check_counters();
     foreach (used[i]) if (checkers[used[i]].rows_checked == 0)
       report_error($sformatf("camera %0d sent no row after the core reset during a switch", used[i]));
+
+    // A shorter STOP.CYCLES makes the flush of the last frame due at once. Once it is granted and has sent the frame's
+    // last row, no line of port 7 is waiting or being sent.
+    setups[7].stop = 1000;
+    apply_setup(7);
+    #2000.0;
+    wait_stream_quiet(1000.0);
+    check_counters();
+    reg_expect(port_address(7, PORT_STATUS), 0, 32'h10000, "port 7 STATUS after its flush");
   endtask
 
   task automatic test_reset_rx();
@@ -2166,7 +2213,191 @@ module lsched_tb;
     reg_write(camera_address(2, CAM_DEADLINE), DEADLINE_DEFAULT);
   endtask
 
-  // STATUS at frame changes in r1, then clk_core stopped around a line's start and a line's end in r2
+  // clk_b stopped low, in the low phase after its next high one
+  task automatic stop_clk_b();
+    @(posedge clk_b);
+    #0.1;
+    clk_b_run = 0;
+    @(negedge clk_b);
+  endtask
+
+  // Ties across the pairs of the tree's second level. Camera 2's receiver clock is started again on camera 1's, and both
+  // cameras send the same frame, so that their ports take the same entries in the same clk_core cycles and stamp each
+  // line alike. With grants held and equal deadline offsets, camera 1 must come out first. clk_core is started again on
+  // rx_clk before the lines end and on hclk before the release, so that both lines meet the tree at the same distance
+  // from their stamps, and their offsets one cycle apart give slacks of both parities.
+  task automatic ties_across_pairs();
+    localparam int PERIOD = 600;
+    localparam int CORE_EDGES = 400;
+    realtime rise;
+    realtime line_end;
+    int rows_before [3];
+    time_limit = $realtime + 15000.0;
+    reg_write(REG_CTRL, 32'h0);
+    rx_run = 8'h02;
+    #20.0;
+    @(posedge rx_clk[1]);
+    rx_run[2] = 1;
+    @(negedge rx_clk[1]);
+    plans[1].push_back(make_plan($realtime + 1.0, 2, PERIOD));
+    plans[2].push_back(make_plan($realtime + 1.0, 2, PERIOD));
+    @(posedge cam_fv[1]);
+    rise = $realtime;
+    for (int line = 0; line < 2; line++) begin
+      for (int k = 1; k < 3; k++) begin
+        rows_before[k] = stream_rows_per_camera[k];
+        reg_write(camera_address(k, CAM_DEADLINE), DEADLINE_DEFAULT + line);
+      end
+      line_end = rise + (6 + PERIOD * line + GOOD) * RX_PERIOD;
+      while ($realtime < line_end - 20 * RX_PERIOD) #1.0;
+      stop_clk_b();
+      @(posedge rx_clk[1]);
+      #0.2;
+      clk_b_run = 1;
+      repeat (CORE_EDGES - 1) @(posedge clk_b);
+      stop_clk_b();
+      @(posedge hclk);
+      #0.3;
+      clk_b_run = 1;
+      reg_write(REG_CTRL, 32'h1);
+      while (stream_rows_per_camera[1] == rows_before[1] || stream_rows_per_camera[2] == rows_before[2]) #100.0;
+      reg_write(REG_CTRL, 32'h0);
+      if (corners[1].size() == 0 || corners[2].size() == 0 ||
+          corners[2][corners[2].size() - 1].position < corners[1][corners[1].size() - 1].position)
+        report_error($sformatf("line %0d of cameras 1 and 2, equal in stamp and deadline: camera 2's row came out first",
+                               line));
+    end
+    reg_write(REG_CTRL, 32'h1);
+    for (int k = 1; k < 3; k++) reg_write(camera_address(k, CAM_DEADLINE), DEADLINE_DEFAULT);
+    wait_cameras_idle();
+    wait_stream_quiet(1000.0);
+    check_counters();
+  endtask
+
+  // A camera register read that reaches the context while a grant's pass is handed to it. clk_core stands while the
+  // last entries of camera k's line wait in the port FIFO, and runs again on hclk, where the read is issued at once; the
+  // read then takes the context in a fixed cycle, and the pass comes one cycle later for each entry that waits. Each
+  // stop begins a given number of rx_clk cycles after the line's last slot at the pins, 5 to 7 for cameras 2 to 4, and
+  // lasts no longer than the other ports' FIFOs cover. The lines end a row's output time apart, so that each grant is
+  // decided as soon as its request is seen, and every pass must wait for the read and then run.
+  realtime fv_rose [CAMERAS];
+
+  for (genvar k = 0; k < CAMERAS; k++) begin : g_fv_rise
+    always @(posedge cam_fv[k]) fv_rose[k] = $realtime;
+  end
+
+  task automatic reads_meet_passes();
+    realtime start;
+    realtime line_end;
+    bit [31:0] data;
+    int rows_before [CAMERAS];
+    time_limit = $realtime + 10000.0;
+    rx_run = 8'h1C;
+    start = $realtime + 10.0;
+    for (int k = 2; k < 5; k++) begin
+      rows_before[k] = stream_rows_per_camera[k];
+      plans[k].push_back(make_plan(start + 1500.0 * (k - 2), 1, 600));
+    end
+    for (int k = 2; k < 5; k++) begin
+      while (fv_rose[k] < start) #1.0;
+      line_end = fv_rose[k] + (6 + GOOD) * RX_PERIOD;
+      while ($realtime < line_end + (k + 3) * RX_PERIOD) #0.5;
+      stop_clk_b();
+      #(5 * RX_PERIOD);
+      @(posedge hclk);
+      #0.3;
+      clk_b_run = 1;
+      host::read(camera_address(k, CAM_ROWS), data);
+    end
+    wait_cameras_idle();
+    wait_stream_quiet(1000.0);
+    check_counters();
+    for (int k = 2; k < 5; k++)
+      if (stream_rows_per_camera[k] != rows_before[k] + 1)
+        report_error($sformatf("camera %0d sent %0d rows for a line whose pass met a register read", k,
+                               stream_rows_per_camera[k] - rows_before[k]));
+  endtask
+
+  // clk_core stopped for 2.8 us, from 240 rx_clk cycles into camera 1's line 0 until about 170 cycles into line 1, which
+  // follows 10 cycles after it. The port FIFO loses the end of line 0 and the start of line 1, so neither line is whole
+  // and neither may be sent. What reaches the writer of line 1 would fill line 0's remaining words.
+  task automatic stop_across_lines();
+    int first;
+    realtime at;
+    first = history[1].size();
+    time_limit = $realtime + 12000.0;
+    rx_run = 8'h02;
+    plans[1].push_back(make_plan($realtime + 100.0, 2, GOOD + 10));
+    @(posedge cam_lv[1]);
+    at = $realtime + 240 * RX_PERIOD;
+    while ($realtime < at) #1.0;
+    stop_clk_b();
+    #2800.0;
+    clk_b_run = 1;
+    wait_cameras_idle();
+    for (int i = first; i < history[1].size(); i++) begin
+      history[1][i].fate = FATE_DROPPED;
+      history[1][i].bad = 1;
+      history[1][i].count_uncertain = 1;
+    end
+    wait_stream_quiet(1000.0);
+    check_counters();
+  endtask
+
+  // A BLACK_0 write while clk_core makes one edge every 30 ns. The receiver takes its copy within three rx_clk cycles of
+  // the edge that launches it, while clk_core stands, and the next frame must use the new offsets. That frame is one
+  // short line of spots, whose pixels still count in the histogram, so two bins show the offsets that it used.
+  task automatic receiver_write_slow_core(int k);
+    localparam int SLOTS = 20;
+    frame_plan plan;
+    pixel_line_t raw;
+    pixel_line_t level;
+    bit [31:0] data;
+    bit slow;
+    int offset_bins [2];
+    int expected [2];
+    setups[k].filter_bypass = 1;
+    setups[k].defect_en = 0;
+    setups[k].black = '{0, 0, 0, 0};
+    rx_run = 8'(1 << k);
+    apply_setup(k);
+    time_limit = $realtime + 10000.0;
+    slow = 1;
+    fork
+      begin
+        reg_write(port_address(k, PORT_BLACK_0), {4'b0, 12'd200, 4'b0, 12'd200});
+        slow = 0;
+      end
+      while (slow) begin
+        stop_clk_b();
+        #30.0;
+        clk_b_run = 1;
+      end
+    join
+
+    #200.0;
+    plan = make_plan($realtime + 10.0, 1, 100);
+    plan.lengths[0] = SLOTS;
+    plan.pattern = PATTERN_SPOTS;
+    plans[k].push_back(plan);
+    foreach (raw[x]) raw[x] = (x % 8 == 4) ? 12'd1024 : 12'd512;
+    port_pixel_path(raw, 0, receiver_cfg[k], level);
+    offset_bins = '{histogram_bin(int'(level[0]), hist_bins), histogram_bin(512, hist_bins)};
+    expected = '{0, 0};
+    for (int x = 0; x < 4 * SLOTS; x++)
+      foreach (offset_bins[i]) if (histogram_bin(int'(level[x]), hist_bins) == offset_bins[i]) expected[i]++;
+    wait_cameras_idle();
+    #300.0;
+    foreach (offset_bins[i]) begin
+      host::read(port_address(k, PORT_HIST + offset_bins[i]), data);
+      if (int'(data) != expected[i])
+        report_error($sformatf("port %0d bin %0d holds %0d after a BLACK_0 write with clk_core slowed, expected %0d", k,
+                               offset_bins[i], data, expected[i]));
+    end
+  endtask
+
+  // STATUS at frame changes in r1. Then in r2 clk_core stopped around a line's start and a line's end, ties across the
+  // tree, register reads against passes, a stop across two lines and a receiver write under a slowed clk_core.
   task automatic test_stops();
     power_on(0, 8'hF0);
     u_sink.restart_phases();
@@ -2183,6 +2414,10 @@ module lsched_tb;
     #20.0;
     select_clock(1);
     stops_around_lines();
+    ties_across_pairs();
+    reads_meet_passes();
+    stop_across_lines();
+    receiver_write_slow_core(3);
   endtask
 
 `include "tb/lsched_tb_known.sv"

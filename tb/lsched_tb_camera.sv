@@ -367,8 +367,10 @@ module lsched_tb_camera (
       @(negedge rx_clk);
       if (plans[INDEX].size() > 0) begin
         camera_busy[INDEX] = 1;
-        plan = plans[INDEX].pop_front();
-        run_plan(plan);
+        do begin
+          plan = plans[INDEX].pop_front();
+          run_plan(plan);
+        end while (plan.joined && plans[INDEX].size() > 0);
         camera_busy[INDEX] = plans[INDEX].size() > 0;
       end
     end

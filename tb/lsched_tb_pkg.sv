@@ -120,6 +120,7 @@ package lsched_tb_pkg;
     int fv_drop_offset = 0;
     int reset_before_line = -1;  // receiver reset released just before this line, so it starts in the first cycle
     bit reset_before_frame = 0;  // the same for frame valid rising
+    bit joined = 0;              // the next plan's frame valid rises one cycle after this frame's falls
 
     function new(realtime start_time, int lines, int line_period);
       start = start_time;
