@@ -132,3 +132,6 @@ sign-off.
 
 In run 014 the whole sign-off of ``signoff/lsched_top_eco.toml`` gave SIGNOFF PASS (30 checks), and
 every own check passed on the ECO'd top; ``runs/014-eco-1.1.rst`` has the trials and figures.
+The clean ``make signoff`` of run 015 repeated the layout byte for byte and gave SIGNOFF PASS with
+the release bars (31 checks). ``make eco-switch-test`` runs the switching test with the patched
+bench on the patched RTL and on the ECO'd netlist, and ``make eco-picture`` draws the new cells.
