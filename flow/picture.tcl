@@ -25,32 +25,27 @@ if {[info exists ::env(BASE_DEF)]} {
     }
   }
   close $file
-  set new 0
   set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set area {}
+  set xs {}
+  set ys {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] eq "CORE" && ![dict exists $base [$inst getName]]} {
       gui::highlight_inst [$inst getName] 0
-      incr new
       set box [$inst getBBox]
-      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      if {$area eq {}} {
-        set area $corners
-      } else {
-        set area [list [expr min([lindex $area 0], [lindex $corners 0])] [expr min([lindex $area 1], [lindex $corners 1])] \
-                       [expr max([lindex $area 2], [lindex $corners 2])] [expr max([lindex $area 3], [lindex $corners 3])]]
-      }
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
     }
   }
-  puts "highlighted $new cells that the base layout lacks"
-  if {$new == 0} {
-    error "no cell differs from the base layout"
+  puts "highlighted [expr [llength $xs] / 2] cells that the base layout lacks"
+  # An error would leave the GUI waiting, so the script leaves instead.
+  if {$xs eq {}} {
+    puts "no cell differs from the base layout"
+    exit 1
   }
 
   # The picture shows the new cells' bounding box and 10 um around it.
-  set margin [expr 10 * $units]
-  set area [list [expr ([lindex $area 0] - $margin) / double($units)] [expr ([lindex $area 1] - $margin) / double($units)] \
-                 [expr ([lindex $area 2] + $margin) / double($units)] [expr ([lindex $area 3] + $margin) / double($units)]]
+  set area [list [expr [tcl::mathfunc::min {*}$xs] / double($units) - 10] [expr [tcl::mathfunc::min {*}$ys] / double($units) - 10] \
+                 [expr [tcl::mathfunc::max {*}$xs] / double($units) + 10] [expr [tcl::mathfunc::max {*}$ys] / double($units) + 10]]
   puts "picture area $area um"
   set area_option [list -area $area]
 } else {

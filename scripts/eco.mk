@@ -114,8 +114,11 @@ eco-switch-test-netlist: $(ECO)/lsched_top.json
 .PHONY: eco-picture
 pictures: eco-picture
 
+# The GUI's exit status says nothing, so the picture counts only once written with cells highlighted.
 eco-picture: $(ECO_TOP)/6_final.odb
 	mkdir -p doc/images
+	rm -f $(ECO_TOP)/picture.png
 	env QT_QPA_PLATFORM=offscreen $(TOP_ENV) DEF_IN=$(ECO_TOP)/6_final.def BASE_DEF=$(TOP)/6_final.def \
-	  PNG_OUT=$(CURDIR)/doc/images/lsched_top_eco.png RESOLUTION=0.08 openroad -gui -no_init flow/picture.tcl > $(ECO_TOP)/logs/picture.log 2>&1
-	grep "^highlighted" $(ECO_TOP)/logs/picture.log
+	  PNG_OUT=$(CURDIR)/$(ECO_TOP)/picture.png RESOLUTION=0.08 openroad -gui -no_init flow/picture.tcl > $(ECO_TOP)/logs/picture.log 2>&1
+	grep "^highlighted [1-9]" $(ECO_TOP)/logs/picture.log && test -s $(ECO_TOP)/picture.png
+	cp $(ECO_TOP)/picture.png doc/images/lsched_top_eco.png
