@@ -20,6 +20,10 @@ top's synthesis, the query and the ECO stage, streamed the three GDS files, and 
 of which the three sign-offs took 25, 64 and 70 minutes; the build took about 10 minutes. Make
 ended with status 0.
 
+A trial ``--release`` run of the partition alone in the working checkout, started beside the
+build to learn whether the project's own pending row stops the release bars, was ended after its
+first checks, since the clean run's partition sign-off came first and answered it.
+
 The release bars passed with the project's own row ``known-faults`` in ``signoff/pending``. Sign-off
 leaves rows whose key names no configuration to the project, and the release bars did not count
 it as open.
