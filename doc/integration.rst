@@ -525,7 +525,7 @@ Release 1.1
 -----------
 
 Release 1.1 adds the late-grant interrupts to the top. It is an ECO of the routed 1.0 top, made by
-``scripts/eco.mk`` and ``flow/lsched_top_eco/eco.tcl``, and the block keeps its name
+``scripts/eco.mk`` and ``flow/eco_stage.tcl``, and the block keeps its name
 ``lsched_top`` and its ports. The ECO added 176 cells and removed 42. Every other cell of 1.0
 stayed where it was, and the wires of 521 nets changed, new and removed ones included (run 014).
 

@@ -5,7 +5,7 @@
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_TOP := $(BUILD)/lsched_top_eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/1.1/*.patch))
 ECO_SOURCES := $(sort $(wildcard rtl/*/*.sv model/*.sv tb/*.sv designs/*.json))
 ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 ECO_QUERY_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach file,AO_$(flavour)_SS_nldm_211120.lib.gz \
@@ -45,18 +45,18 @@ $(ECO)/synth.v: $(ECO)/synth.key
 # QUERY
 # The registers that the change adds or alters, and the gates of their cones that the routed 1.0
 # netlist lacks, found by comparing the two netlists.
-$(ECO)/patch.tcl: $(ECO)/synth.v $(TOP)/6_final.v eco/registers.txt scripts/eco_query.py scripts/scan_bench.py
+$(ECO)/patch.tcl: $(ECO)/synth.v $(TOP)/6_final.v eco/1.1/registers.txt scripts/eco_query.py scripts/scan_bench.py
 	python3 -B scripts/eco_query.py --top lsched_top --routed $(TOP)/6_final.v --synth $(ECO)/synth.v \
-	  $(addprefix --lib ,$(ECO_QUERY_LIBS)) --expect eco/registers.txt --patch $(ECO)/patch.json --report $(ECO)/query.txt \
+	  $(addprefix --lib ,$(ECO_QUERY_LIBS)) --expect eco/1.1/registers.txt --patch $(ECO)/patch.json --report $(ECO)/query.txt \
 	  > $(ECO)/logs/query.log 2>&1 || { tail -20 $(ECO)/logs/query.log; exit 1; }
 	@grep -E "^(new registers|registers whose|gates copied)" $(ECO)/query.txt
 
 # LAYOUT
 $(ECO_TOP)/eco.key: $(TOP)/6_final.odb $(ECO)/patch.tcl FORCE
-	$(call key,$(TOP)/6_final.odb $(ECO)/patch.tcl flow/lsched_top_eco/eco.tcl $(TOP_SETTINGS) $(TOP_LATE) $(TOP_SDC),$(PNR_TOOL_VERSION))
+	$(call key,$(TOP)/6_final.odb $(ECO)/patch.tcl flow/eco_stage.tcl $(TOP_SETTINGS) $(TOP_LATE) $(TOP_SDC),$(PNR_TOOL_VERSION))
 
 $(ECO_TOP)/6_final.odb: $(ECO_TOP)/eco.key
-	$(call pnr,$(ECO_TOP),eco,flow/lsched_top_eco/eco.tcl,$(TOP_ENV) DB_IN=$(TOP)/6_final.odb PATCH=$(ECO)/patch.tcl DB_OUT=$@,$(TOP_UNLOADED))
+	$(call pnr,$(ECO_TOP),eco,flow/eco_stage.tcl,$(TOP_ENV) LEVEL_SETTINGS=$(TOP_SETTINGS) DB_IN=$(TOP)/6_final.odb PATCH=$(ECO)/patch.tcl DB_OUT=$@,$(TOP_UNLOADED))
 	@grep -E "^(cells|nets)" $(ECO_TOP)/eco_record.txt
 
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(PORT)/6_final.gds flow/stream_gds.py

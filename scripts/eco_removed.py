@@ -6,9 +6,10 @@ from pathlib import Path
 
 
 def main():
-    parser = argparse.ArgumentParser(description="The [frozen] exceptions of the ECO's sign-off: the cells of 1.0 that it removed")
+    parser = argparse.ArgumentParser(description="The [frozen] exceptions of the ECO's sign-off: the cells of the start that it removed")
     parser.add_argument("record", help="the ECO stage's record")
     parser.add_argument("out")
+    parser.add_argument("--start", default="1.0", help="the release whose routed database the ECO changed")
     arguments = parser.parse_args()
 
     removed = []
@@ -21,7 +22,7 @@ def main():
     if not removed:
         sys.exit("eco_removed: the record lists no removed cell")
     lines = ["# Written by scripts/eco_removed.py from the ECO stage's record (make eco-removed).",
-             f"# Gates of 1.0 that the change leaves without a load: {len(removed)}.",
+             f"# Gates of {arguments.start} that the change leaves without a load: {len(removed)}.",
              "[frozen]",
              "except = ["]
     lines.extend(f'  "{name}",  # {master}' for name, master in sorted(removed))

@@ -12,8 +12,8 @@ TREES = ["rtl", "model", "tb", "designs"]
 def main():
     parser = argparse.ArgumentParser(description="A copy of the sources with the ECO's patches applied")
     parser.add_argument("--out", required=True, help="folder of the copy, emptied first")
-    parser.add_argument("--design", required=True, help="the design JSON, as patched in the copy, to rewrite for it")
-    parser.add_argument("--design-out", required=True)
+    parser.add_argument("--design", required=True, action="append", help="a design JSON, as patched in the copy, to rewrite for it")
+    parser.add_argument("--design-out", required=True, action="append", help="where to write it, one for each --design")
     parser.add_argument("patches", nargs="+")
     arguments = parser.parse_args()
 
@@ -38,9 +38,10 @@ def main():
     if rejects:
         sys.exit(f"eco_sources: left over from patching: {rejects}")
 
-    # DESIGN
+    # DESIGNS
     # The same design, bench and runs, with every source file taken from the copy.
-    design = json.loads((out / arguments.design).read_text())
+    if len(arguments.design) != len(arguments.design_out):
+        sys.exit("eco_sources: give one --design-out for each --design")
     prefix = out.as_posix().rstrip("/") + "/"
 
     def moved(path):
@@ -51,11 +52,13 @@ def main():
             return copy
         return path
 
-    design["files"] = [moved(path) for path in design["files"]]
-    design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
-    design["model"] = moved(design["model"])
-    Path(arguments.design_out).write_text(json.dumps(design, indent=2) + "\n")
-    print(f"eco_sources: {len(arguments.patches)} patches applied in {out}; design in {arguments.design_out}")
+    for source, target in zip(arguments.design, arguments.design_out):
+        design = json.loads((out / source).read_text())
+        design["files"] = [moved(path) for path in design["files"]]
+        design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+        design["model"] = moved(design["model"])
+        Path(target).write_text(json.dumps(design, indent=2) + "\n")
+    print(f"eco_sources: {len(arguments.patches)} patches applied in {out}; designs in {' '.join(arguments.design_out)}")
 
 
 if __name__ == "__main__":

@@ -143,8 +143,8 @@ $(TOP_HANDOFF)/listing.txt: $(call HANDOFF_FILES,lsched_top,lsched_top) scripts/
 
 $(ECO_HANDOFF)/listing.txt: $(call HANDOFF_FILES,lsched_top_eco,lsched_top) scripts/handoff_listing.py
 	python3 -B scripts/handoff_listing.py --level lsched_top --out $@ \
-	  --layout "the release 1.1 ECO of the routed release 1.0 top (scripts/eco.mk and flow/lsched_top_eco/eco.tcl)" \
-	  $(call handoff_views,lsched_top_eco,lsched_top,$(ECO_TOP),release 1.1 ECO stage (flow/lsched_top_eco/eco.tcl),flow/block_views.tcl)
+	  --layout "the release 1.1 ECO of the routed release 1.0 top (scripts/eco.mk and flow/eco_stage.tcl)" \
+	  $(call handoff_views,lsched_top_eco,lsched_top,$(ECO_TOP),release 1.1 ECO stage (flow/eco_stage.tcl),flow/block_views.tcl)
 
 # REFUSALS
 # The listing must refuse an empty view, and the SDC check must refuse a written SDC whose core

@@ -16,6 +16,7 @@ name = "lsched_port"
 lef = "$port_views/lsched_port.lef"
 gds = "$port_views/6_final.gds"
 lib = { slow = "$port_views/lsched_port_slow.lib", fast = "$port_views/lsched_port_fast.lib", typical = "$port_views/lsched_port_typical.lib" }
+report = "$port_report"
 
 [[mode]]
 name = "r1"

@@ -5,6 +5,7 @@ design = "build/eco/lsched_top.json"
 [vars]
 layout = "build/lsched_top_eco/6_final"
 port_views = "build/lsched_port"
+port_report = "build/signoff/lsched_port/report.json"
 
 # The reference of the equivalence check is the changed RTL, synthesized from the patched copy.
 [files]
@@ -21,7 +22,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the late-grant interrupts are added to the routed database of release 1.0, whose pins, outline and cells stay where they are"
 
 # ECO GOALS
-# From the estimate in eco/README.rst, made before the stage ran: about 210 cells added, 90 removed
+# From the estimate in eco/1.1/README.rst, made before the stage ran: about 210 cells added, 90 removed
 # and 450 nets routed again. Added cells and rerouted nets may reach twice the estimate, and no cell
 # of 1.0 may move or change size.
 [[goal]]

@@ -54,7 +54,7 @@ Method
    leaves that the routed netlist has by name (register outputs, ports, macro outputs). Gate and
    net names of the copy are new. A constant must come from a tie cell or a constant in the
    netlist, never from the patterns alone. Sign-off's equivalence check proves the result.
-4. The stage script (``flow/lsched_top_eco/eco.tcl``) reads ``build/lsched_top/6_final.odb``,
+4. The stage script (``flow/eco_stage.tcl``) reads ``build/lsched_top/6_final.odb``,
    takes out the fillers, adds the copied gates and the new flops as scan flops, and moves the
    changed registers' data inputs. Gates of 1.0 left with no load are removed, back through their
    inputs. New cells start at the mean of the pins that they join and are legalized with every

@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/scenes.tcl
 source flow/checks.tcl
 source $::env(PNR_HOOKS)
-source flow/lsched_top/settings.tcl
+source $::env(LEVEL_SETTINGS)
 set modes {r1 r2 shift}
 set corners {SS FF}
 set ::clock_tree_built 1
@@ -106,7 +106,7 @@ foreach connection $eco_connections {
 puts "eco: [llength $eco_cells] gates, [llength $eco_registers] flops and $tie_count tie cells added, [llength $rewired] register inputs moved"
 
 # DEAD LOGIC
-# Gates of 1.0 whose outputs no longer reach a load are removed, and so on back through their
+# Gates of the start whose outputs no longer reach a load are removed, and so on back through their
 # inputs. Registers, macros and clock cells stay.
 set removed {}
 set removed_inputs {}
@@ -140,7 +140,7 @@ while {[llength $loose_nets]} {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
 }
-puts "eco: [llength $removed] gates of 1.0 left without a load and removed"
+puts "eco: [llength $removed] gates of the start left without a load and removed"
 
 # PLACEMENT
 proc moved_cells {start_cells step} {
@@ -151,13 +151,13 @@ proc moved_cells {start_cells step} {
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     if {[dict get $start_cells $name] ne $now} {
       lappend moved $name
-      puts "eco: after $step, cell $name of 1.0 changed or moved: [dict get $start_cells $name] to $now"
+      puts "eco: after $step, cell $name of the start changed or moved: [dict get $start_cells $name] to $now"
     }
   }
   return $moved
 }
 
-# Repair and legalisation run with every cell of 1.0 locked, so that only new cells move.
+# Repair and legalisation run with every cell of the start locked, so that only new cells move.
 proc with_start_cells_locked {start_cells script} {
   set status {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -173,7 +173,7 @@ proc with_start_cells_locked {start_cells script} {
 }
 
 # Each new cell starts at the mean of the pins that it joins, new cells after old ones, and only new
-# cells move in legalisation; the cells of 1.0 stay locked where they are.
+# cells move in legalisation; the cells of the start stay locked where they are.
 proc joined_points {inst} {
   set points {}
   foreach iterm [$inst getITerms] {
@@ -225,7 +225,7 @@ foreach flop $new_flops {
     }
   }
   if {$best eq "NULL"} {
-    error "eco: no scan flop of 1.0 on the clock leaf of [$flop getName]"
+    error "eco: no scan flop of the start on the clock leaf of [$flop getName]"
   }
   set scan_in [[$best findITerm SI] getNet]
   [$best findITerm SI] disconnect
@@ -266,7 +266,7 @@ foreach entry $removed_inputs {
 }
 
 # TIMING ON THE NEW PATHS
-# Only new cells may change: every cell of 1.0 is kept as it is while setup and hold are repaired on
+# Only new cells may change: every cell of the start is kept as it is while setup and hold are repaired on
 # the global routes of the new nets and the routed wires of the rest.
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -321,7 +321,7 @@ moved_cells $start_cells "filling"
 
 # HELD WIRES
 # The router loads the wires already routed and may move them to make way, and it renews the metal
-# patches of every net that it holds as routed. Each net of 1.0 that the change leaves alone is made
+# patches of every net that it holds as routed. Each net of the start that the change leaves alone is made
 # special for the route, with its wires and vias copied as special shapes, so that the router takes
 # them as fixed; the copies go once the route is done, and the net's own wires were never touched.
 # Nets with wire on the lower layers over or beside a new cell stay free, since a held wire there
@@ -410,7 +410,7 @@ proc hold_wires {touched start_cells} {
     $net setSpecial
     lappend held $net $copy
   }
-  puts "eco: [expr {[llength $held] / 2}] nets of 1.0 held as special wires for the route, [llength $freed] beside new cells free"
+  puts "eco: [expr {[llength $held] / 2}] nets of the start held as special wires for the route, [llength $freed] beside new cells free"
   return [list $held $freed]
 }
 
@@ -440,7 +440,7 @@ foreach inst [$block getInsts] {
 }
 puts $record "cells added $added_count"
 puts $record "cells removed [llength $removed]"
-puts $record "cells of 1.0 changed or moved $moved"
+puts $record "cells of the start changed or moved $moved"
 puts $record "nets routed again [dict size $touched]"
 foreach entry $removed {
   puts $record "removed [lindex $entry 0] [lindex $entry 1]"
@@ -450,7 +450,7 @@ foreach entry $stitched {
 }
 close $record
 if {$moved} {
-  error "eco: $moved cells of 1.0 changed or moved"
+  error "eco: $moved cells of the start changed or moved"
 }
 
 # CHECKS
