@@ -5,7 +5,7 @@ The plan was reviewed by reading and arithmetic against the requirements before 
 began, and again after a second reading of the fixed plan. Each row gives a case that fails, how
 serious it is, the fix adopted or the reason for none, and the test or run that covers it. Runs
 named in the last column are those of the testbench (``workload``, ``switch``, ``reset_core``, ``reset_r2``, ``reset_rx``, ``reset_ahb``, ``reset_all``,
-``stall``, ``lines``, ``border``, ``stops``, and ``late`` in the release 1.1 bench of ``eco/tb.patch``), the Murphi models (``line_link``, ``context_pass``), the cell
+``stall``, ``lines``, ``border``, ``stops``, and ``late`` in the release 1.1 bench of ``eco/1.1/tb.patch``), the Murphi models (``line_link``, ``context_pass``), the cell
 count of each synthesis in the run table, and sign-off checks by name.
 
 .. list-table::
@@ -189,3 +189,58 @@ count of each synthesis in the run table, and sign-off checks by name.
      - The goal is twice an estimate of about 450 nets, and the ECO stage holds every untouched net
        of 1.0 as special wires during the route.
      - sign-off ``goals`` and ``frozen`` on ``lsched_top_eco``
+   * - K1
+     - Release 1.2. The filter's window takes data from outside a line of one or two slots, so the
+       note's mirror cannot say what such a line gives, and releases 1.0 and 1.1 left its pixels out
+       of the histogram, against the note (``known_tiny_line``).
+     - serious
+     - The note filters lines of three slots or more with their own mirror and passes lines of one
+       or two slots unfiltered; ``port_hist`` takes the unfiltered slot where ``out_short`` is set.
+     - ``histogram`` (lines of one, two and three slots and a full line, with and without
+       ``FILTER_BYPASS``, a frame of dropped lines only, a line dropped for each reason, every bin
+       against the model); ``known_tiny_line``
+   * - K2
+     - Release 1.2. A receiver setting reached the receiver before its AHB write had ended, so a
+       frame whose frame valid rose in the last 10 to 26 ns of the write took the new value
+       (``known_black_window``). Holding the copy until the acknowledge has gone out moves the
+       uncertain window before the end of the write instead.
+     - serious
+     - The write is acknowledged at once and the copy is launched 20 clk_core cycles later. The
+       note states the window (28 ns before the end of the data phase to its end, 36 ns with a
+       clock switch in the hold), and the plan derives
+       it from the synchronizers and clocks in r1 and r2.
+     - ``window`` (each receiver setting, write ends swept in steps under an rx_clk cycle across
+       the window and past both ends, r1 and r2, several rx_clk phases against hclk);
+       ``known_black_window``
+   * - K3
+     - Release 1.2. The port ignores a request that arrives while ``settle`` is high, and ``settle``
+       now stays high after the acknowledge, so a request in the hold would be lost and the AHB
+       access would never end.
+     - serious
+     - The next access cannot reach the port until at least 11.25 ns after the hold ends (plan,
+       receiver settings). The bench asserts that no request reaches a port while ``settle`` is
+       high.
+     - ``window`` and ``registers`` (back-to-back writes to one port); the bench assertion on the
+       RTL
+   * - K4
+     - Release 1.2. The note did not say what a reset does to a setting whose copy is pending.
+     - minor
+     - The note says it: a core reset loses it with every setting, a receiver or AHB reset leaves it
+       to arrive.
+     - ``reset_copy`` (each reset alone with a copy pending, in mid-traffic, and an access in the
+       first cycle after the reset)
+   * - K5
+     - Release 1.2. Two stops checks were placed by clock timing measured by hand; the settings
+       change moves the register path's latency and would move them off the cycles they test.
+     - minor
+     - ``ties_across_pairs`` and ``reads_meet_passes`` find their cycles from events that the
+       bench sees.
+     - ``stops``; mutants 10 and 94 of the second draw
+   * - K6
+     - Release 1.2 ECO. The 1.1 trials that reused inner 1.0 nets failed equivalence for a reason
+       that was not found, so a partition query that reuses nets could fail the same way.
+     - serious
+     - The queries copy cones whole, and the cause of the 1.1 failure is found before the
+       partition query runs.
+     - sign-off ``equiv`` on ``lsched_port_1_2`` and ``lsched_top_1_2``; the record of the
+       partition ECO

@@ -211,8 +211,9 @@ frames are numbered modulo 16 from the first frame after reset.
 - Line valid outside frame valid is ignored.
 - After any reset that reaches the receiver, and while ``CTRL.ENABLE`` is 0,
   lines are ignored until the next rising edge of frame valid.
-- Settings of the receiver (``CTRL``, ``BLACK_0``, ``BLACK_1``, ``DEFECT``) take
-  effect at the next rising edge of frame valid after their write has completed.
+- Settings of the receiver (``CTRL``, ``BLACK_0``, ``BLACK_1``, ``DEFECT``) are
+  taken by a frame when frame valid rises, within the window given under requests
+  that meet on one resource (changed in 1.2).
 
 Pixel path
 ^^^^^^^^^^
@@ -236,12 +237,23 @@ column parity.
    ``(s[j-4] - 8 s[j-2] + 16 s[j-1] + 46 s[j] + 16 s[j+1] - 8 s[j+2] + s[j+4] + 32) >> 6``
    with an arithmetic shift, clamped to 0 to 4095. Samples beyond the ends
    are mirrored about the edge sample: s[-i] = s[i] and s[959 + i] = s[959 - i].
-   Its input is the output of step 2.
-4. Histogram: each filtered pixel v of an accepted line adds 1 to bin
+   Its input is the output of step 2. A line longer than 480 cycles is cut
+   after 480 cycles, which are filtered as a full line, and the rest is
+   ignored. A shorter line of n cycles (a dropped line) is filtered in the
+   same way with its own last sample: there are m = 2n same-colour samples of
+   each parity, and s[m - 1 + i] = s[m - 1 - i]. From three cycles up, every
+   mirrored tap lies in the line. The taps of a line of one or two cycles
+   reach past both of its ends, so such a line is not filtered: its pixels are
+   the output of step 2, as with ``CTRL.FILTER_BYPASS`` set (new in 1.2).
+4. Histogram: each pixel v that leaves step 3 adds 1 to bin
    ``(v * HIST_BINS) >> 12`` of the counting bank. Bins are 22 bits and stop at
    their maximum. When frame valid falls, the counting bank becomes readable,
    the other bank is cleared and counts the next frame, and ``cfg_event[0]``
-   pulses. A dropped line still counts.
+   pulses. A dropped line still counts, every pixel of it, whether it is
+   dropped for its length or for a full line buffer (new in 1.2; earlier
+   releases leave out the pixels of lines of one and two cycles). A receiver
+   reset clears the counting bank, and with it the pixels of a line that it
+   cuts.
 5. The filtered pixels go through the port FIFO to the line buffer.
 
 Line buffer, request and link
@@ -416,6 +428,12 @@ the core reset through a two-stage synchronizer, so a transfer in the first two
 valid rises in the first two ``rx_clk`` cycles after ``rx_rst_n`` rises are
 ignored, as are all lines until the next rising edge of frame valid.
 
+A receiver setting whose copy to the receiver is still pending (new in 1.2) is
+lost with ``core_rst_n``, which returns every setting to its reset value on both
+sides. ``rx_rst_n<k>`` and ``hresetn`` leave a pending copy alone: it reaches the
+receiver as if no reset had come, and frames take it by the rule under requests
+that meet on one resource.
+
 AHB-Lite registers
 ------------------
 
@@ -444,9 +462,10 @@ Global registers:
    * - 0x0000
      - ID
      - RO
-     - 0x4C530101
+     - 0x4C530102
      - [31:16] block identity, 0x4C53; [15:8] major and [7:0] minor version of
-       the release as binary counts (1.1; release 1.0 reads 0x4C530100)
+       the release as binary counts (1.2; releases 1.0 and 1.1 read 0x4C530100
+       and 0x4C530101)
    * - 0x0004
      - CTRL
      - RW
@@ -592,6 +611,17 @@ Requests that meet on one resource
   frame; one that ends later applies to the next frame. Either order is
   allowed to the software, which can only rely on a write made while the camera
   is between frames.
+- Receiver settings (new in 1.2): a write of ``CTRL``, ``BLACK_0``, ``BLACK_1``
+  or ``DEFECT`` is acknowledged as soon as the port takes it, and its copy
+  reaches the receiver later. A write whose data phase ends at least 28 ns
+  before frame valid rises at the port's pins applies to that frame. One whose
+  data phase ends at or after the rise applies to the next frame. A frame whose
+  frame valid rises less than 28 ns before the end of the data phase takes
+  either the whole old or the whole new value of that register, never a mix of
+  their bits. The times hold in r1 and r2. A switch of clk_core in the 20
+  clk_core cycles after the port takes the write can move the first time to
+  36 ns. After an AHB reset during the write, the copy still arrives, and which
+  frame takes it is not specified.
 - Port line buffer: one access a cycle. When the writer and the sender want
   it in one cycle, the write goes first and the read takes the next cycle, and
   the writer's limit above keeps them on different words.

@@ -64,7 +64,8 @@ and 1,280 lines the line period is 13.02 us, so a line arrives as a 3.2 us burst
        ready
    * - configuration
      - clk_core
-     - the port registers; receiver settings cross to rx_clk at the next rise of frame valid
+     - the port registers; receiver settings cross to rx_clk, and a frame takes them when frame
+       valid rises
 
 The filter taps are the 9/7 low-pass filter of "Wavelet transform for intra frame coding",
 section 3.1, which also notes that such fixed coefficients need no multiplier, only shifts and
@@ -76,6 +77,83 @@ here are the two history lines of each camera.
 ``HIST_BINS`` is the sizing parameter (48 to 96, 64 planned). It is set once, after the first
 synthesis, to the value that brings the port nearest 24,000 cells. Nothing else is added or removed
 to reach a size.
+
+Short lines in the histogram (new in 1.2)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The filter's window holds the slot at its centre, two slots before it and two after it. At a line
+end the missing slots are built from pixel pairs of the slots on the other side, which reach two
+slots into the line, so a line of three slots or more is filtered with the mirror that the
+interface note gives, whatever its length. A line of one or two slots has no such slots, and the
+window then takes data from outside the line. Releases 1.0 and 1.1 kept the pixels of such lines
+out of the histogram, against the note.
+
+From 1.2 the histogram takes every slot. ``port_filter`` marks a slot of a line of one or two slots
+(``out_short``, from the same look-ahead that found such lines before), and offers the histogram its
+unfiltered pixels beside the filtered ones: the slot register behind the window centre holds, in
+the cycle in which the filtered slot stands in ``out_data``, the same slot as it left the defect
+stage. ``port_hist`` takes those where ``out_short`` is set. Lines of one or two slots are always
+dropped as bad, so the FIFO still receives only filtered slots of kept lines. The change adds one
+flop and a 48-bit select ahead of the histogram's bin index, and moves nothing in the FIFO path.
+
+Receiver settings (new in 1.2)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``port_regs`` copies ``CTRL``, ``BLACK_0``, ``BLACK_1`` and ``DEFECT`` to the receiver through a
+held transfer word and a toggle with two-stage synchronizers both ways, and ``port_input`` takes
+the copy into the frame's settings in the cycle after it sees frame valid rise. Releases 1.0 and
+1.1 acknowledged a receiver write only after the receiver had answered, so the copy was in place
+before the AHB data phase ended, and a frame whose frame valid rose in the last 10 to 26 ns of the
+write took the new value. From 1.2 a receiver write is acknowledged when the port takes it, like
+every other write, and the transfer word and its toggle are loaded 20 clk_core cycles later, so
+that the copy reaches the receiver only after the data phase has ended. The counter ``hold`` is
+loaded with ``HOLD_CYCLES`` (19) when the port takes the write and counts down to 1, the edge
+after that sets ``dirty``, and the next one launches the copy. Receiver writes therefore end
+sooner than before, with as many wait states as any other port write.
+
+We count from the clk_core edge E0 at which the port takes the write, with c the clk_core period
+(0.943 ns in r1, 1.25 ns in r2), P the rx_clk period (6.667 ns) and the hclk period of 4 ns. Edges
+are taken as ideal, and the margins below cover clock skew between the trees and clock-to-output
+delays, which are below 1 ns.
+
+- The acknowledge passes two or three registers of the configuration bus (ports 2 to 5 skip the
+  far stage), ``bus_done`` and two states of the AHB slave's core side, and reaches
+  ``acknowledge`` at E0 + 5c or E0 + 6c. Two hclk synchronizer stages and the slave's state
+  register follow, and the master samples HREADY high one hclk edge later. The data phase ends at
+  w, with E0 + 5c + 12 ns < w <= E0 + 6c + 16 ns.
+- ``hold`` is loaded at E0 and reads 1 after E0 + 18c, ``dirty`` is set at E0 + 19c, and the
+  transfer word and the toggle are loaded at E0 + 20c. ``idle`` is true by then, since the copy
+  before it was answered within 3P + 3c of its own launch, long before the next write can reach
+  the port. The toggle is taken by the first rx_clk edge after it changes, passes a second stage,
+  and the receiver's settings load one edge later, at e_c with E0 + 20c + 2P < e_c <= E0 + 20c + 3P.
+- Frame valid changes 3.0 ns (2.9 to 3.1 ns) after an rx_clk edge, so ``port_input`` registers a
+  rise at r at the edge e_1 = r + 3.57 to 3.77 ns, and takes the settings at the next edge. A
+  frame takes the new value exactly when e_c <= e_1.
+
+A write that ends after the rise (w > r) gives e_c > E0 + 20c + 2P >= w - 6c - 16 + 20c + 2P,
+which exceeds r + 3.77 ns, and so e_1, when 14c + 2P - 16 > 3.77 ns: 13.2 + 13.3 - 16 = 10.5 ns in
+r1, with 6.8 ns to spare. The frame keeps the old value. A write that ends at w <= r - T gives
+e_c <= w - 5c - 12 + 20c + 3P <= r - T + 15c + 8 ns, which is at most r + 3.57 ns < e_1 when
+T >= 15c + 4.4 ns: 18.6 ns in r1 and 23.2 ns in r2. The note states 28 ns, with 4.8 ns to spare
+in r2. Between the two the frame takes either value. The 63 bits of the transfer word load at one
+rx_clk edge and the frame's settings at another, so a frame never takes a mix of an old and a new
+register.
+
+A clock switch stretches one clk_core cycle to the handover, which takes up to about 8 ns (clocks
+and the clock mux). A stretch among the first six cycles after E0 delays the acknowledge and the
+copy alike, and a later one delays only the copy, so a switch never lets a write that ends after
+the rise reach that frame, but it can widen the early side of the window by up to 8 ns. The note
+says so.
+
+While the copy is held, ``settle`` stays high and the port takes no other access, as in 1.0 while
+a copy was in flight. ``settle`` falls at E0 + 19c. The master's next transfer raises the AHB
+slave's request no earlier than w + 8 ns, and from the first clk_core edge after that the request
+synchronizer, the core side, the decode and the two bus registers take 7c to the port's accept
+edge, so the next access reaches the port 20 ns - 7c (13.4 ns in r1, 11.25 ns in r2) after
+``settle`` has fallen, and about 3.7 ns less with a switch in the hold. A core reset clears the
+counter, ``settle``, ``dirty`` and the settings on both sides, so a pending copy is lost with the
+values it carried. A receiver or AHB reset does not reach the counter or the transfer word, and
+the copy goes on.
 
 Top
 ^^^
