@@ -44,8 +44,8 @@ proc patch_net {kind name} {
     tie0 - tie1 {
       set master [expr {$kind eq "tie0" ? "TIELOx1_ASAP7_75t_R" : "TIEHIx1_ASAP7_75t_R"}]
       set index [incr ::tie_count]
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_tie_$index]
-      set net [odb::dbNet_create $block eco_tie_net_$index]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${::eco_prefix}_tie_$index]
+      set net [odb::dbNet_create $block ${::eco_prefix}_tie_net_$index]
       [$inst findITerm [expr {$kind eq "tie0" ? "L" : "H"}]] connect $net
       return $net
     }
@@ -53,6 +53,9 @@ proc patch_net {kind name} {
   error "eco: pin kind $kind"
 }
 set tie_count 0
+# Names of new cells and nets start with the release's own prefix, since a database may hold an
+# earlier ECO's.
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
 
 proc connect_pins {inst pins} {
   foreach pin $pins {
@@ -69,6 +72,9 @@ proc connect_pins {inst pins} {
 set added {}
 foreach cell $eco_cells {
   lassign $cell name master pins
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: the database already holds a cell named $name"
+  }
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   connect_pins $inst $pins
   lappend added $inst
@@ -384,9 +390,9 @@ proc lower_wire_near_new_cell {net bins bin shape iterator} {
   return 0
 }
 
-proc hold_wires {touched start_cells} {
+proc hold_wires {touched start_cells margin} {
   set bin [dbu 5.0]
-  set bins [new_cell_bins $start_cells [dbu 1.0] $bin]
+  set bins [new_cell_bins $start_cells [dbu $margin] $bin]
   set held {}
   set freed {}
   set shape [odb::dbShape]
@@ -422,7 +428,9 @@ proc release_wires {held} {
 }
 
 set report_dir [file dirname $::env(DB_OUT)]
-lassign [hold_wires $touched $start_cells] held freed
+# A net is left free where its lower wires come within this distance of a new cell (um).
+set free_margin [expr {[info exists ::env(ECO_FREE_MARGIN)] ? $::env(ECO_FREE_MARGIN) : 1.0}]
+lassign [hold_wires $touched $start_cells $free_margin] held freed
 foreach name $freed {
   dict set touched $name [$block findNet $name]
 }

@@ -9,6 +9,9 @@ PORT_FINAL ?= $(PORT)/6_final
 TOP_FINAL ?= $(TOP)/6_final
 # ASAP7 has one set of extraction rules, so one SPEF a level serves every corner.
 PORT_SPEF ?= $(PORT_FINAL).spef
+# The partition's synthesis and views that go with its final layout.
+PORT_SYNTH ?= $(PORT)/synth.v
+PORT_VIEW_DIR ?= $(PORT)
 TOP_SPEF ?= $(TOP_FINAL).spef
 
 # The final stage writes its netlist, DEF and SPEF beside the database.
@@ -35,11 +38,11 @@ FLAT_TIMING_RUNS := r1_SS r1_FF r2_SS r2_FF shift_SS shift_FF
 FLAT_SDC_STA = sta -no_init -threads $(CHECK_THREADS) -exit
 view_of = $(if $(filter SS,$1),slow,$(if $(filter FF,$1),fast,typical))
 
-$(CHECKS)/flat/sdc/%.sdc: $(TOP_FINAL).v $(TOP_SPEF) $(PORT_VIEWS) flow/handoff_sdc.tcl \
+$(CHECKS)/flat/sdc/%.sdc: $(TOP_FINAL).v $(TOP_SPEF) $(foreach view,slow fast typical,$(PORT_VIEW_DIR)/lsched_port_$(view).lib) flow/handoff_sdc.tcl \
     $(wildcard constraints/lsched_top.*.sdc) constraints/derates.sdc
 	@mkdir -p $(@D)
 	env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=lsched_top CORNER=$(word 2,$(subst _, ,$*)) NETLIST=$(TOP_FINAL).v SPEF=$(TOP_SPEF) \
-	  MACRO_LIBS="$(TOP_SRAM_LIBS) $(PORT)/lsched_port_$(call view_of,$(word 2,$(subst _, ,$*))).lib" \
+	  MACRO_LIBS="$(TOP_SRAM_LIBS) $(PORT_VIEW_DIR)/lsched_port_$(call view_of,$(word 2,$(subst _, ,$*))).lib" \
 	  SDC_FILE=constraints/lsched_top.$(word 1,$(subst _, ,$*)).sdc SDC_OUT=$@ REPORT=$(basename $@).slack.txt \
 	  $(FLAT_SDC_STA) flow/handoff_sdc.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 
@@ -70,12 +73,12 @@ check-vt: $(PORT_FINAL).v $(TOP_FINAL).v
 	python3 -B scripts/check_vt.py --top lsched_top $(TOP_FINAL).v || status=1; \
 	exit $$status
 
-check-floorplan: $(PORT_FINAL).def $(TOP_FINAL).def $(PORT)/synth.v $(PORT)/lsched_port.lef
+check-floorplan: $(PORT_FINAL).def $(TOP_FINAL).def $(PORT_SYNTH) $(PORT_VIEW_DIR)/lsched_port.lef
 	status=0; \
-	python3 -B scripts/check_floorplan.py --level lsched_port --def $(PORT_FINAL).def --synth $(PORT)/synth.v \
+	python3 -B scripts/check_floorplan.py --level lsched_port --def $(PORT_FINAL).def --synth $(PORT_SYNTH) \
 	  $(foreach lef,$(KIT_LEFS) $(PORT_MACRO_LEFS),--lef $(lef)) || status=1; \
 	python3 -B scripts/check_floorplan.py --level lsched_top --def $(TOP_FINAL).def \
-	  $(foreach lef,$(KIT_LEFS) $(TOP_MACRO_LEFS),--lef $(lef)) || status=1; \
+	  $(foreach lef,$(KIT_LEFS) $(TOP_SRAM_LEFS) $(PORT_VIEW_DIR)/lsched_port.lef,--lef $(lef)) || status=1; \
 	exit $$status
 
 # SCAN SHIFT

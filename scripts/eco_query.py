@@ -14,6 +14,13 @@ from scan_bench import TOKEN, NetlistError, read_netlist  # noqa: E402
 WIDTH = 8192
 MASK = (1 << WIDTH) - 1
 FUNCTIONAL_CONSTANTS = {"scan_en": 0, "test_mode": 0}
+# With --reuse, a net of the routed netlist stands in for a new one only where both cones have the
+# same leaves, at most this many with scan_en and test_mode among them, and agree on every
+# assignment of them. Sign-off's equivalence check leaves test_mode free, so a net that is equal
+# only in functional mode (the raw output of a reset synchronizer beside its test-mode bypass, say)
+# must not pass.
+EXACT_LEAVES = 15
+REUSE_TRIES = 8
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
 CLOCK_NET = re.compile(r"^(clknet_|clkbuf_|clk_core|m_axis_aclk|hclk|scan_clk|clk_a|clk_b|rx_clk)")
 
@@ -255,7 +262,29 @@ class Signatures:
     def value(self, net):
         return self.evaluate(net, self.values, lambda key: leaf_value(key), MASK)
 
-    def evaluate(self, net, values, leaf, mask):
+    def support(self, net, limit):
+        """The leaves of net's cone, test ports included, or None where there are more than limit."""
+        found = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current is None or current in seen or current in ("1'b0", "1'b1"):
+                continue
+            seen.add(current)
+            if current in self.leaf_of:
+                found.add(self.leaf_of[current])
+                if len(found) > limit:
+                    return None
+                continue
+            driver = self.netlist.driver.get(current)
+            if driver is None:
+                continue
+            cell, bits = self.netlist.instances[driver[0]]
+            stack.extend(n for bit, n in bits.items() if self.netlist.cells[cell]["pins"].get(bit) != "output")
+        return frozenset(found)
+
+    def evaluate(self, net, values, leaf, mask, constants=FUNCTIONAL_CONSTANTS):
         """The value of net, with leaf(key) giving each leaf's value; values is the memo."""
         if net is None or net == "1'b0":
             return 0
@@ -272,8 +301,8 @@ class Signatures:
                 values[current] = mask if current == "1'b1" else 0
                 stack.pop()
                 continue
-            if current in FUNCTIONAL_CONSTANTS or base in FUNCTIONAL_CONSTANTS:
-                values[current] = mask if FUNCTIONAL_CONSTANTS.get(current, FUNCTIONAL_CONSTANTS.get(base)) else 0
+            if current in constants or base in constants:
+                values[current] = mask if constants.get(current, constants.get(base)) else 0
                 stack.pop()
                 continue
             if current in self.leaf_of:
@@ -307,6 +336,25 @@ def structural_constant(netlist, net):
     cell, bits = netlist.instances[driver[0]]
     function = netlist.cells[cell]["functions"].get(driver[1], "")
     return int(function) if function in ("0", "1") else None
+
+
+def exactly_equal(new, new_net, old, old_net):
+    """Both nets over every assignment of their leaves, scan_en and test_mode free."""
+    leaves = new.support(new_net, EXACT_LEAVES)
+    if leaves is None or leaves != old.support(old_net, EXACT_LEAVES):
+        return False
+    order = sorted(leaves)
+    width = 1 << len(order)
+    mask = (1 << width) - 1
+    columns = {}
+    for index, key in enumerate(order):
+        column = 0
+        for row in range(width):
+            if (row >> index) & 1:
+                column |= 1 << row
+        columns[key] = column
+    return (new.evaluate(new_net, {}, columns.__getitem__, mask, {}) ==
+            old.evaluate(old_net, {}, columns.__getitem__, mask, {}))
 
 
 def register_inputs(netlist, name):
@@ -362,6 +410,8 @@ def main():
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--patch", required=True, help="JSON for the stage script")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco", help="start of the names of copied gates and new nets, one a release")
+    parser.add_argument("--reuse", action="store_true", help="join copied gates to routed nets proved equal to their inputs")
     parser.add_argument("--expect", help="the new and changed registers that the change must give, one 'new NAME' or 'changed NAME' a line")
     arguments = parser.parse_args()
 
@@ -414,11 +464,30 @@ def main():
                 if pins.get(bit.split("[")[0]) == "input" and new.value(net) != old.value(routed_bits.get(bit)):
                     raise QueryError(f"macro input {name}/{bit} changes; the stage copies register cones only")
 
+    # REUSABLE NETS
+    # Nets of the routed netlist by their functional value, inner nets ahead of leaves; clock nets
+    # are never reused.
+    candidates = {}
+    if arguments.reuse:
+        for net in routed.driver:
+            if not CLOCK_NET.match(net) and net not in old.leaf_of:
+                candidates.setdefault(old.value(net), []).append(net)
+        for net in old.leaf_of:
+            candidates.setdefault(old.value(net), []).append(net)
+    proofs = {"tried": 0, "proved": 0}
+
+    def reused(net):
+        for old_net in candidates.get(new.value(net), [])[:REUSE_TRIES]:
+            proofs["tried"] += 1
+            if exactly_equal(new, net, old, old_net):
+                proofs["proved"] += 1
+                return old_net
+        return None
+
     # CONES
-    # Each cone is copied whole from the new netlist down to its leaves, which the routed netlist has
-    # by name. A trial that took inner nets of 1.0 where they agreed on every assignment of their
-    # leaves saved 53 gates, but sign-off's equivalence check then failed on the nine registers
-    # whose cones they fed.
+    # Each cone is copied from the new netlist down to its leaves, which the routed netlist has by
+    # name, or with --reuse down to routed nets proved equal. Without the test ports free in that
+    # proof, the 1.1 trials that reused nets failed sign-off's equivalence check.
     copied = {}
     new_nets = {}
     connections = []
@@ -440,15 +509,19 @@ def main():
         constant = structural_constant(synth, net)
         if constant is not None:
             return {"constant": constant}
+        if arguments.reuse:
+            old_net = reused(net)
+            if old_net is not None:
+                return {"old": old_net}
         name, pin = synth.driver[net]
         if name not in copied:
             cell, bits = synth.instances[name]
-            label = f"eco_cell_{len(copied)}"
+            label = f"{arguments.prefix}_cell_{len(copied)}"
             copied[name] = None
             pins = {}
             for bit, pin_net in bits.items():
                 if cells[cell]["pins"].get(bit) == "output":
-                    new_nets[pin_net] = f"eco_net_{len(new_nets)}"
+                    new_nets[pin_net] = f"{arguments.prefix}_net_{len(new_nets)}"
                     pins[bit] = {"new": new_nets[pin_net]}
             for bit, pin_net in bits.items():
                 if cells[cell]["pins"].get(bit) != "output":
@@ -462,7 +535,7 @@ def main():
         cell, bits = synth.instances[name]
         for bit in bits:
             if cells[cell]["pins"].get(bit.split("[")[0]) == "output":
-                register_nets[f"{name}/{bit}"] = f"eco_q_{len(register_nets)}"
+                register_nets[f"{name}/{bit}"] = f"{arguments.prefix}_q_{len(register_nets)}"
     registers = []
     for name in added:
         cell, bits = synth.instances[name]
@@ -496,7 +569,7 @@ def main():
     }
     Path(arguments.patch).write_text(json.dumps(patch, indent=1) + "\n")
     Path(arguments.patch).with_suffix(".tcl").write_text(tcl_patch(patch, list(new_nets.values()) + list(register_nets.values())))
-    reused = sum(1 for cell in copied.values() for pin in cell["pins"].values() if pin and "old" in pin)
+    joined = sum(1 for cell in copied.values() for pin in cell["pins"].values() if pin and "old" in pin)
     report.append(f"routed netlist {arguments.routed}: {len(routed.instances)} instances, {len(routed.registers)} registers")
     report.append(f"new netlist {arguments.synth}: {len(synth.instances)} instances, {len(synth.registers)} registers")
     report.append(f"patterns: {WIDTH}")
@@ -505,7 +578,9 @@ def main():
     report.append(f"registers whose next state changes: {len(changed)}")
     report.extend(f"  {name}/{pin}" for name, pin in changed)
     report.append(f"gates copied from the new netlist: {len(copied)}")
-    report.append(f"gate inputs joined to routed nets: {reused}")
+    report.append(f"gate inputs joined to routed nets: {joined}")
+    if arguments.reuse:
+        report.append(f"routed nets proved equal and reused: {proofs['proved']} of {proofs['tried']} tried")
     Path(arguments.report).write_text("\n".join(report) + "\n")
     print("\n".join(report))
 

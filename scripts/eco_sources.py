@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import shutil
 import subprocess
 import sys
@@ -51,6 +52,15 @@ def main():
                 sys.exit(f"eco_sources: {copy} is missing")
             return copy
         return path
+
+    # An include names a file from the checkout's root, which would reach past the copy.
+    include = re.compile(r'^(\s*`include\s+")([^"]+)(")', re.M)
+    for tree in TREES:
+        for path in sorted((out / tree).rglob("*.sv")):
+            text = path.read_text()
+            written = include.sub(lambda match: match[1] + moved(match[2]) + match[3], text)
+            if written != text:
+                path.write_text(written)
 
     for source, target in zip(arguments.design, arguments.design_out):
         design = json.loads((out / source).read_text())
