@@ -297,7 +297,13 @@ foreach net [$block getNets] {
     lappend kept_nets $net
   }
 }
+# A new net with many loads (a select of many bits) needs buffers for its slew before timing repair.
+# The 1.1 top had none, and its stage ran without this step.
+set repair_new_nets [expr {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)}]
 with_start_cells_locked $start_cells {
+  if {$repair_new_nets} {
+    repair_design -slew_margin 10
+  }
   repair_timing -setup -setup_margin 5 -skip_pin_swap
   repair_timing -hold -hold_margin 10 -skip_pin_swap
 }

@@ -151,53 +151,76 @@ check-exceptions-refuses:
 	grep -m 3 "EXCEPTION scan_off" $(CHECKS)/bad/scan_en/run.log
 
 # KNOWN FAULTS
-# Directed bench tests that fail on the released partition RTL, each listed in signoff/pending until the RTL is
-# mended. Each runs alone on the RTL in the simulator and in Verilator, as sign-off builds the bench, and passes only
-# with its own KNOWN PASS line, BENCH PASS and a clean exit; a missing line, a crash or the time limit is a failure.
-# KNOWN_RTL takes another copy of the RTL, such as a trial mend, and KNOWN_ARGS more plusargs, such as +seed=3.
+# Two directed bench tests of faults that releases 1.0 and 1.1 carry in the partition, and that release 1.2
+# fixes. Each runs alone in the simulator and in Verilator, on the 1.0 RTL and bench, where it must fail with its
+# own KNOWN FAIL line naming the fault, and on the patched 1.2 copy, where it must pass with its KNOWN PASS line
+# and BENCH PASS. A missing line, a crash, the time limit or any other outcome is a failure of the check.
+# KNOWN_ARGS takes more plusargs, such as +seed=3.
 KNOWN ?= $(CHECKS)/known
 KNOWN_TESTS := known_tiny_line known_black_window
 KNOWN_THREADS ?= 3
 KNOWN_SECONDS ?= 900
 KNOWN_ARGS ?=
-KNOWN_RTL ?= $(sort $(PORT_RTL) $(TOP_RTL))
+KNOWN_RTL := $(sort $(PORT_RTL) $(TOP_RTL))
 KNOWN_BENCH := model/lsched_model_pkg.sv tb/lsched_tb_pkg.sv tb/lsched_tb_ahb.sv tb/lsched_tb_camera.sv \
   tb/lsched_tb_sink.sv tb/lsched_tb_exceptions.sv tb/lsched_tb.sv
+KNOWN_RTL_1_2 = $(sort $(ECO12_PORT_RTL) $(ECO12_TOP_RTL))
+KNOWN_BENCH_1_2 = $(addprefix $(ECO12_SRC)/,model/lsched_model_pkg.sv tb/lsched_tb_pkg.sv tb/lsched_tb_late.sv \
+  tb/lsched_tb_ahb.sv tb/lsched_tb_camera.sv tb/lsched_tb_sink.sv tb/lsched_tb_exceptions.sv tb/lsched_tb.sv)
 KNOWN_KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 
 .PHONY: check-known-faults
 
-# About two minutes on three threads, and only again when a source changes.
-$(KNOWN)/verilator/lsched_tb: $(KNOWN_RTL) $(SRAM_MODELS) $(KNOWN_BENCH) tb/lsched_tb_known.sv
-	@mkdir -p $(@D)
-	verilator --binary --timing -Wno-fatal -j $(KNOWN_THREADS) --top-module lsched_tb --Mdir $(@D)/obj -o $(abspath $@) \
-	  $(KNOWN_KIT_MODELS) $(SRAM_MODELS) $(KNOWN_RTL) $(KNOWN_BENCH) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+# $(call known_build,BINARY,FILES)
+define known_build
+	@mkdir -p $(dir $1)
+	verilator --binary --timing -Wno-fatal -j $(KNOWN_THREADS) --top-module lsched_tb --Mdir $(dir $1)obj -o $(abspath $1) \
+	  $(KNOWN_KIT_MODELS) $(SRAM_MODELS) $2 > $(dir $1)build.log 2>&1 || { tail -20 $(dir $1)build.log; exit 1; }
+endef
 
-check-known-faults: CHECK_THREADS = $(KNOWN_THREADS)
-check-known-faults: tb/lsched_tb_known.sv $(KNOWN)/verilator/lsched_tb
-	@mkdir -p $(KNOWN)/sim
-	printf '%s\n' $(foreach model,$(KNOWN_KIT_MODELS),$(CHECK_SIM_LIBRARY) $(model)) $(KNOWN_RTL) \
-	  $(foreach model,$(SRAM_MODELS),$(CHECK_SIM_LIBRARY) $(model)) $(KNOWN_BENCH) > $(KNOWN)/sim/files.f
+# About two minutes on three threads each, and only again when a source changes.
+$(KNOWN)/1.0/verilator/lsched_tb: $(KNOWN_RTL) $(SRAM_MODELS) $(KNOWN_BENCH) tb/lsched_tb_known.sv
+	$(call known_build,$@,$(KNOWN_RTL) $(KNOWN_BENCH))
+
+$(KNOWN)/1.2/verilator/lsched_tb: $(ECO12)/lsched_port.json $(SRAM_MODELS)
+	$(call known_build,$@,$(KNOWN_RTL_1_2) $(KNOWN_BENCH_1_2))
+
+# $(call known_runs,RELEASE,RTL,BENCH,EXPECTED): every test in both simulators, judged against EXPECTED (PASS or FAIL)
+define known_runs
+	@mkdir -p $(KNOWN)/$1/sim
+	printf '%s\n' $(foreach model,$(KNOWN_KIT_MODELS),$(CHECK_SIM_LIBRARY) $(model)) $2 \
+	  $(foreach model,$(SRAM_MODELS),$(CHECK_SIM_LIBRARY) $(model)) $3 > $(KNOWN)/$1/sim/files.f
 	@status=0; \
 	judge() { \
 	  verdict=$$(grep -m 1 "^KNOWN $$1 " $$3); \
-	  if [ $$4 -eq 0 ] && [ "$$verdict" = "KNOWN $$1 PASS" ] && grep -q "^BENCH PASS" $$3; then \
-	    echo "$$1, $$2: pass, $$5 s"; \
+	  case "$4:$$verdict:$$4" in \
+	    "PASS:KNOWN $$1 PASS:0") grep -q "^BENCH PASS" $$3 && ok=1 || ok=0 ;; \
+	    "FAIL:KNOWN $$1 FAIL: "*) case "$$verdict" in *"none of them the known fault"*) ok=0 ;; *) ok=1 ;; esac ;; \
+	    *) ok=0 ;; \
+	  esac; \
+	  if [ $$ok -eq 1 ]; then \
+	    echo "$1 $$1, $$2: $4 as expected, $$5 s: $${verdict}"; \
 	  else \
-	    echo "$$1, $$2: FAIL, $$5 s, exit $$4: $${verdict:-no verdict line}"; status=1; \
+	    echo "$1 $$1, $$2: WRONG, expected $4, exit $$4, $$5 s: $${verdict:-no verdict line}"; status=1; \
 	  fi; \
 	}; \
 	for test in $(KNOWN_TESTS); do \
 	  start=$$(date +%s); \
-	  if timeout $(KNOWN_SECONDS) $(call CHECK_SIM_RUN,$(KNOWN)/sim/files.f,lsched_tb) +test=$$test $(KNOWN_ARGS) \
-	      +period_ns=0.943 > $(KNOWN)/sim/$$test.log 2>&1; then code=0; else code=$$?; fi; \
-	  judge $$test simulator $(KNOWN)/sim/$$test.log $$code $$(( $$(date +%s) - start )); \
+	  if timeout $(KNOWN_SECONDS) $(call CHECK_SIM_RUN,$(KNOWN)/$1/sim/files.f,lsched_tb) +test=$$test $(KNOWN_ARGS) \
+	      +period_ns=0.943 > $(KNOWN)/$1/sim/$$test.log 2>&1; then code=0; else code=$$?; fi; \
+	  judge $$test simulator $(KNOWN)/$1/sim/$$test.log $$code $$(( $$(date +%s) - start )); \
 	  start=$$(date +%s); \
-	  if timeout $(KNOWN_SECONDS) $(KNOWN)/verilator/lsched_tb +test=$$test $(KNOWN_ARGS) +period_ns=0.943 \
-	      > $(KNOWN)/verilator/$$test.log 2>&1; then code=0; else code=$$?; fi; \
-	  judge $$test Verilator $(KNOWN)/verilator/$$test.log $$code $$(( $$(date +%s) - start )); \
+	  if timeout $(KNOWN_SECONDS) $(KNOWN)/$1/verilator/lsched_tb +test=$$test $(KNOWN_ARGS) +period_ns=0.943 \
+	      > $(KNOWN)/$1/verilator/$$test.log 2>&1; then code=0; else code=$$?; fi; \
+	  judge $$test Verilator $(KNOWN)/$1/verilator/$$test.log $$code $$(( $$(date +%s) - start )); \
 	done; \
 	exit $$status
+endef
+
+check-known-faults: CHECK_THREADS = $(KNOWN_THREADS)
+check-known-faults: tb/lsched_tb_known.sv $(KNOWN)/1.0/verilator/lsched_tb $(KNOWN)/1.2/verilator/lsched_tb
+	$(call known_runs,1.0,$(KNOWN_RTL),$(KNOWN_BENCH),FAIL)
+	$(call known_runs,1.2,$(KNOWN_RTL_1_2),$(KNOWN_BENCH_1_2),PASS)
 
 # REFUSALS
 # Each check must fail on a bad input made from the good one by a generator in tests/cases.
@@ -285,20 +308,42 @@ check-reset-x-refuses: tests/cases/reset_x_bad.py
 	grep -m 3 "RESET-X unknown" $(CHECKS)/bad/check_reset_x.log
 
 # SIGN-OFF
-# Each level in turn, the partition first and one whole sign-off at a time, then the ECO of release
-# 1.1, then every own check on 1.0 and on the ECO'd top. Only SIGNOFF PASS at every level and no
-# failed check passes. SIGNOFF_ARGS (such as --only lock)
+# The current release, 1.2: its partition, then its top, one whole sign-off at a time, then every own
+# check on the 1.2 layouts. The 1.0 and 1.1 layouts are built on the way, since the 1.2 ECOs start from
+# them. Only SIGNOFF PASS at both levels and no failed check passes. SIGNOFF_ARGS (such as --only lock)
 # serves a quick trial of the target, which then cannot pass.
 SIGNOFF_ARGS ?=
-signoff: $(PORT_FINAL).def $(PORT_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).gds $(ECO)/lsched_top.json $(ECO_TOP)/6_final.gds
+
+# $(call signoff_levels,LEVELS): each configuration in turn, with its verdict
+define signoff_levels
 	@mkdir -p $(CHECKS)
 	status=0; \
-	for level in lsched_port lsched_top lsched_top_eco; do \
+	for level in $1; do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) > $(CHECKS)/signoff_$$level.log 2>&1 || status=1; \
 	  verdict=$$(grep -E "^SIGNOFF (PASS|FAIL)" $(CHECKS)/signoff_$$level.log | tail -1); \
 	  echo "$$level: $${verdict:-no verdict}"; \
 	  case "$$verdict" in "SIGNOFF PASS $$level:"*) ;; *) status=1 ;; esac; \
 	done; \
+	exit $$status
+endef
+
+signoff: $(PORT_FINAL).def $(PORT_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).gds $(ECO_TOP)/6_final.gds \
+    $(ECO12)/lsched_port.json $(PORT12)/6_final.gds $(PORT12)/lsched_port.lef $(TOP12)/6_final.gds
+	status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-levels-1-2 || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks-1-2 || status=1; \
+	exit $$status
+
+.PHONY: signoff-levels-1-2 signoff-1-0-1-1
+signoff-levels-1-2:
+	$(call signoff_levels,lsched_port_1_2 lsched_top_1_2)
+
+# The releases before: both 1.0 levels and the 1.1 top, then every own check on 1.0 and on the 1.1
+# top. Their layouts are those of runs 012 and 015 while the hashes in runs/018-release-1.2.rst hold.
+signoff-1-0-1-1: $(PORT_FINAL).def $(PORT_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).gds $(ECO)/lsched_top.json $(ECO_TOP)/6_final.gds
+	@mkdir -p $(CHECKS)
+	status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-levels-1-0-1-1 || status=1; \
 	for check in check-clocks check-flat-timing check-vt check-floorplan check-scan check-reset-x check-exceptions; do \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then \
 	    echo "$$check: pass"; \
@@ -308,3 +353,7 @@ signoff: $(PORT_FINAL).def $(PORT_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).gds $
 	done; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-checks || status=1; \
 	exit $$status
+
+.PHONY: signoff-levels-1-0-1-1
+signoff-levels-1-0-1-1:
+	$(call signoff_levels,lsched_port lsched_top lsched_top_eco)

@@ -56,10 +56,10 @@ $(ECO12)/port/patch.tcl: $(ECO12)/port/synth.v $(PORT)/6_final.v eco/1.2/port_re
 	@grep -E "^(new registers|registers whose|gates copied)" $(ECO12)/port/query.txt
 
 $(PORT12)/eco.key: $(PORT)/6_final.odb $(ECO12)/port/patch.tcl FORCE
-	$(call key,$(PORT)/6_final.odb $(ECO12)/port/patch.tcl flow/eco_stage.tcl $(PORT_SETTINGS) $(FLOW_LATE) $(PNR_HOOKS) $(PORT_SDC),$(PNR_TOOL_VERSION) ECO_PREFIX=eco12 ECO_FREE_MARGIN=$(PORT12_FREE_MARGIN))
+	$(call key,$(PORT)/6_final.odb $(ECO12)/port/patch.tcl flow/eco_stage.tcl $(PORT_SETTINGS) $(FLOW_LATE) $(PNR_HOOKS) $(PORT_SDC),$(PNR_TOOL_VERSION) ECO_PREFIX=eco12 ECO_REPAIR_DESIGN=1 ECO_FREE_MARGIN=$(PORT12_FREE_MARGIN))
 
 $(PORT12)/6_final.odb: $(PORT12)/eco.key
-	$(call pnr,$(PORT12),eco,flow/eco_stage.tcl,$(PORT_ENV) LEVEL_SETTINGS=$(PORT_SETTINGS) ECO_PREFIX=eco12 ECO_FREE_MARGIN=$(PORT12_FREE_MARGIN) DB_IN=$(PORT)/6_final.odb PATCH=$(ECO12)/port/patch.tcl DB_OUT=$@,$(PORT_UNLOADED))
+	$(call pnr,$(PORT12),eco,flow/eco_stage.tcl,$(PORT_ENV) LEVEL_SETTINGS=$(PORT_SETTINGS) ECO_PREFIX=eco12 ECO_REPAIR_DESIGN=1 ECO_FREE_MARGIN=$(PORT12_FREE_MARGIN) DB_IN=$(PORT)/6_final.odb PATCH=$(ECO12)/port/patch.tcl DB_OUT=$@,$(PORT_UNLOADED))
 	@grep -E "^(cells|nets)" $(PORT12)/eco_record.txt
 
 $(PORT12)/6_final.gds: $(PORT12)/6_final.odb flow/stream_gds.py
@@ -111,3 +111,29 @@ eco-removed-1-2: $(PORT12)/6_final.odb $(TOP12)/6_final.odb scripts/eco_removed.
 
 clean-1-2:
 	rm -rf $(ECO12) $(PORT12) $(TOP12)
+
+# The stages write the netlist, DEF and SPEF beside the database.
+$(PORT12)/6_final.v $(PORT12)/6_final.def $(PORT12)/6_final.spef: $(PORT12)/6_final.odb ;
+$(TOP12)/6_final.v $(TOP12)/6_final.def $(TOP12)/6_final.spef: $(TOP12)/6_final.odb ;
+
+# OWN CHECKS OF RELEASE 1.2
+# The same checks on the 1.2 layouts of both levels, in a folder of their own; the four-state reset run
+# takes the patched RTL.
+CHECKS12 := $(BUILD)/checks_1_2
+CHECK12_NAMES := check-clocks check-flat-timing check-vt check-floorplan check-scan check-reset-x check-exceptions
+
+.PHONY: checks-1-2
+checks-1-2: $(PORT12)/6_final.odb $(PORT12)/lsched_port.lef $(TOP12)/6_final.odb $(ECO12)/port/synth.v
+	@mkdir -p $(CHECKS12)
+	status=0; \
+	for check in $(CHECK12_NAMES); do \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check CHECKS=$(CHECKS12) \
+	      PORT_FINAL=$(PORT12)/6_final TOP_FINAL=$(TOP12)/6_final PORT_SYNTH=$(ECO12)/port/synth.v PORT_VIEW_DIR=$(PORT12) \
+	      RESET_X_FILES="$(sort $(ECO12_PORT_RTL) $(ECO12_TOP_RTL)) $(SRAM_MODELS) scripts/reset_x_tb.sv" \
+	      > $(CHECKS12)/$$check.log 2>&1; then \
+	    echo "release 1.2 $$check: pass"; \
+	  else \
+	    echo "release 1.2 $$check: FAIL (see $(CHECKS12)/$$check.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

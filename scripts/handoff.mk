@@ -1,6 +1,6 @@
 # HAND-OFF
-# The views of both routed levels of release 1.0 and of the release 1.1 top for the chip, one folder
-# each. None of them is committed; each folder's listing gives every view with its size, hash and
+# The views of both routed levels of releases 1.0 and 1.2 and of the release 1.1 top for the chip, one
+# folder each. None of them is committed; each folder's listing gives every view with its size, hash and
 # writer.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := r1 r2 shift
@@ -16,10 +16,14 @@ ECO_HANDOFF := $(HANDOFF)/lsched_top_eco
 # of the partition.
 PORT_HANDOFF_LIBS := $(PORT_MACRO_LIBS)
 TOP_HANDOFF_LIBS := $(TOP_SRAM_LIBS) $(PORT_HANDOFF)/lsched_port_slow.lib
+PORT12_HANDOFF := $(HANDOFF)/lsched_port_1_2
+TOP12_HANDOFF := $(HANDOFF)/lsched_top_1_2
+TOP12_HANDOFF_LIBS := $(TOP_SRAM_LIBS) $(PORT12_HANDOFF)/lsched_port_slow.lib
 
 .PHONY: handoff handoff-refuses
 
-handoff: $(PORT_HANDOFF)/listing.txt $(TOP_HANDOFF)/listing.txt $(ECO_HANDOFF)/listing.txt
+handoff: $(PORT_HANDOFF)/listing.txt $(TOP_HANDOFF)/listing.txt $(ECO_HANDOFF)/listing.txt \
+  $(PORT12_HANDOFF)/listing.txt $(TOP12_HANDOFF)/listing.txt
 
 # $(call sdc_alone,FOLDER,LEVEL,SDC,REPORT_STEM,LIBS): the SDC read alone in a fresh timer, away from
 # the repository, on the handed-off netlist and parasitics; REPORT_STEM.txt holds its worst slacks.
@@ -72,6 +76,8 @@ endef
 $(eval $(call handoff_level,lsched_port,lsched_port,$(PORT),$(PORT_ENV),$(PORT_HANDOFF_LIBS)))
 $(eval $(call handoff_level,lsched_top,lsched_top,$(TOP),$(TOP_ENV),$(TOP_HANDOFF_LIBS)))
 $(eval $(call handoff_level,lsched_top_eco,lsched_top,$(ECO_TOP),$(TOP_ENV),$(TOP_HANDOFF_LIBS)))
+$(eval $(call handoff_level,lsched_port_1_2,lsched_port,$(PORT12),$(PORT_ENV),$(PORT_HANDOFF_LIBS)))
+$(eval $(call handoff_level,lsched_top_1_2,lsched_top,$(TOP12),$(TOP12_ENV),$(TOP12_HANDOFF_LIBS)))
 
 # PARTITION VIEWS
 # The abstract and timing views that the top was built with.
@@ -83,34 +89,43 @@ $(PORT_HANDOFF)/lsched_port_%.lib: $(PORT)/lsched_port_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(PORT12_HANDOFF)/lsched_port.lef: $(PORT12)/lsched_port.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PORT12_HANDOFF)/lsched_port_%.lib: $(PORT12)/lsched_port_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
 # TOP VIEWS
 # The top as a block: its abstract with the notch open and a timing view a corner, each corner in a
 # session of its own, from the r1 constraints and the partition's view at that corner.
-# $(call top_view_env,CORNER,LAYOUT_DIR,OUT_DIR)
-top_view_env = MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_SRAM_LIBS) $(PORT)/lsched_port_$1.lib" \
+# $(call top_view_env,CORNER,LAYOUT_DIR,OUT_DIR,PORT_DIR)
+top_view_env = MACRO_LEFS="$(TOP_SRAM_LEFS) $4/lsched_port.lef" MACRO_LIBS="$(TOP_SRAM_LIBS) $4/lsched_port_$1.lib" \
   DB_IN=$2/6_final.odb SDC_FILE=constraints/lsched_top.r1.sdc OUT_DIR=$3
-TOP_VIEW_INPUTS := flow/block_views.tcl flow/setup.tcl $(TOP_SDC) $(PORT_VIEWS)
+TOP_VIEW_INPUTS = flow/block_views.tcl flow/setup.tcl $(TOP_SDC) $(foreach view,slow fast typical,$1/lsched_port_$(view).lib)
 
-# $(call top_views,FOLDER,LAYOUT_DIR): the views of the top in $(HANDOFF)/FOLDER, from the final
-# layout in LAYOUT_DIR.
+# $(call top_views,FOLDER,LAYOUT_DIR,PORT_DIR): the views of the top in $(HANDOFF)/FOLDER, from the
+# final layout in LAYOUT_DIR with the partition's views in PORT_DIR.
 define top_views
-$(HANDOFF)/$1/lsched_top.lef: $2/6_final.odb $(TOP_VIEW_INPUTS)
+$(HANDOFF)/$1/lsched_top.lef: $2/6_final.odb $(call TOP_VIEW_INPUTS,$3)
 	@mkdir -p $$(@D)/logs
-	$$(call pnr,$(HANDOFF)/$1,views_slow,flow/block_views.tcl,$$(call top_view_env,slow,$2,$(HANDOFF)/$1) CORNER=SS,$(TOP_UNLOADED))
+	$$(call pnr,$(HANDOFF)/$1,views_slow,flow/block_views.tcl,$$(call top_view_env,slow,$2,$(HANDOFF)/$1,$3) CORNER=SS,$(TOP_UNLOADED))
 
 $(HANDOFF)/$1/lsched_top_slow.lib: $(HANDOFF)/$1/lsched_top.lef ;
 
-$(HANDOFF)/$1/lsched_top_fast.lib: $2/6_final.odb $(TOP_VIEW_INPUTS)
+$(HANDOFF)/$1/lsched_top_fast.lib: $2/6_final.odb $(call TOP_VIEW_INPUTS,$3)
 	@mkdir -p $$(@D)/logs
-	$$(call pnr,$(HANDOFF)/$1,views_fast,flow/block_views.tcl,$$(call top_view_env,fast,$2,$(HANDOFF)/$1) CORNER=FF,$(TOP_UNLOADED))
+	$$(call pnr,$(HANDOFF)/$1,views_fast,flow/block_views.tcl,$$(call top_view_env,fast,$2,$(HANDOFF)/$1,$3) CORNER=FF,$(TOP_UNLOADED))
 
-$(HANDOFF)/$1/lsched_top_typical.lib: $2/6_final.odb $(TOP_VIEW_INPUTS)
+$(HANDOFF)/$1/lsched_top_typical.lib: $2/6_final.odb $(call TOP_VIEW_INPUTS,$3)
 	@mkdir -p $$(@D)/logs
-	$$(call pnr,$(HANDOFF)/$1,views_typical,flow/block_views.tcl,$$(call top_view_env,typical,$2,$(HANDOFF)/$1) CORNER=TT,$(TOP_UNLOADED))
+	$$(call pnr,$(HANDOFF)/$1,views_typical,flow/block_views.tcl,$$(call top_view_env,typical,$2,$(HANDOFF)/$1,$3) CORNER=TT,$(TOP_UNLOADED))
 endef
 
-$(eval $(call top_views,lsched_top,$(TOP)))
-$(eval $(call top_views,lsched_top_eco,$(ECO_TOP)))
+$(eval $(call top_views,lsched_top,$(TOP),$(PORT)))
+$(eval $(call top_views,lsched_top_eco,$(ECO_TOP),$(PORT)))
+$(eval $(call top_views,lsched_top_1_2,$(TOP12),$(PORT12)))
 
 # LISTINGS
 # $(call handoff_views,FOLDER,LEVEL,LAYOUT_DIR,LAYOUT_WRITER,LEF_AND_LIBERTY_WRITER): every view in
@@ -145,6 +160,16 @@ $(ECO_HANDOFF)/listing.txt: $(call HANDOFF_FILES,lsched_top_eco,lsched_top) scri
 	python3 -B scripts/handoff_listing.py --level lsched_top --out $@ \
 	  --layout "the release 1.1 ECO of the routed release 1.0 top (scripts/eco.mk and flow/eco_stage.tcl)" \
 	  $(call handoff_views,lsched_top_eco,lsched_top,$(ECO_TOP),release 1.1 ECO stage (flow/eco_stage.tcl),flow/block_views.tcl)
+
+$(PORT12_HANDOFF)/listing.txt: $(call HANDOFF_FILES,lsched_port_1_2,lsched_port) scripts/handoff_listing.py
+	python3 -B scripts/handoff_listing.py --level lsched_port --out $@ \
+	  --layout "the release 1.2 ECO of the routed release 1.0 partition (scripts/eco12.mk and flow/eco_stage.tcl)" \
+	  $(call handoff_views,lsched_port_1_2,lsched_port,$(PORT12),release 1.2 ECO stage (flow/eco_stage.tcl),abstract stage (flow/abstract.tcl) copied from $(PORT12))
+
+$(TOP12_HANDOFF)/listing.txt: $(call HANDOFF_FILES,lsched_top_1_2,lsched_top) scripts/handoff_listing.py
+	python3 -B scripts/handoff_listing.py --level lsched_top --out $@ \
+	  --layout "the release 1.2 ECO of the routed release 1.1 top (scripts/eco12.mk and flow/eco_stage.tcl)" \
+	  $(call handoff_views,lsched_top_1_2,lsched_top,$(TOP12),release 1.2 ECO stage (flow/eco_stage.tcl),flow/block_views.tcl)
 
 # REFUSALS
 # The listing must refuse an empty view, and the SDC check must refuse a written SDC whose core
