@@ -5,7 +5,7 @@ The plan was reviewed by reading and arithmetic against the requirements before 
 began, and again after a second reading of the fixed plan. Each row gives a case that fails, how
 serious it is, the fix adopted or the reason for none, and the test or run that covers it. Runs
 named in the last column are those of the testbench (``workload``, ``switch``, ``reset_core``, ``reset_r2``, ``reset_rx``, ``reset_ahb``, ``reset_all``,
-``stall``, ``lines``, ``border``, ``stops``, and ``late`` in the release 1.1 bench of ``eco/1.1/tb.patch``), the Murphi models (``line_link``, ``context_pass``), the cell
+``stall``, ``lines``, ``border``, ``stops``, ``late`` in the release 1.1 bench of ``eco/1.1/tb.patch``, and ``histogram``, ``window``, ``reset_copy``, ``flush_one_line`` and ``flush_no_history`` in the release 1.2 bench of ``eco/1.2/tb.patch``), the Murphi models (``line_link``, ``context_pass``), the cell
 count of each synthesis in the run table, and sign-off checks by name.
 
 .. list-table::
@@ -196,9 +196,9 @@ count of each synthesis in the run table, and sign-off checks by name.
      - serious
      - The note filters lines of three slots or more with their own mirror and passes lines of one
        or two slots unfiltered; ``port_hist`` takes the unfiltered slot where ``out_short`` is set.
-     - ``histogram`` (lines of one, two and three slots and a full line, with and without
-       ``FILTER_BYPASS``, a frame of dropped lines only, a line dropped for each reason, every bin
-       against the model); ``known_tiny_line``
+     - ``histogram`` (lines of one, two, three and seven slots, a long line and a full line, with
+       and without ``FILTER_BYPASS``, a frame of dropped lines only, a line dropped for a full
+       ring, every bin against the model); ``known_tiny_line``
    * - K2
      - Release 1.2. A receiver setting reached the receiver before its AHB write had ended, so a
        frame whose frame valid rose in the last 10 to 26 ns of the write took the new value
@@ -218,10 +218,10 @@ count of each synthesis in the run table, and sign-off checks by name.
        access would never end.
      - serious
      - The next access cannot reach the port until at least 11.25 ns after the hold ends (plan,
-       receiver settings). The bench asserts that no request reaches a port while ``settle`` is
-       high.
-     - ``window`` and ``registers`` (back-to-back writes to one port); the bench assertion on the
-       RTL
+       receiver settings). The bench may not look inside the design, so a lost request shows as an
+       AHB access that never ends, which the bench's watchdog fails.
+     - ``window`` and ``reset_copy`` (a receiver write followed by other accesses to the same port,
+       and an access in the first cycle after each reset)
    * - K4
      - Release 1.2. The note did not say what a reset does to a setting whose copy is pending.
      - minor

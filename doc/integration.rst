@@ -10,7 +10,8 @@ These notes are for the engineer who places the block. Measured figures come fro
 release runs of commit 3624557: the whole sign-off of each level with the release bars, which
 passed, and our own checks on the same layouts. Pin tables come from the final DEF of that run;
 the pins and the outline are those of run 009, since only the top's routed ECO changed. Release
-1.1 is an ECO of this top, and the section on it at the end gives what differs for the chip.
+1.1 is an ECO of this top, and release 1.2 an ECO of both levels; the sections on them at the end
+give what differs for the chip.
 
 Outline
 -------
@@ -600,3 +601,48 @@ first synchronizer stage.
 The new registers are scan flops on clk_core leaves of the top, and all 19 went into chain 17,
 which in 1.1 holds 3,321 registers (1.0: 3,302) and becomes inverting. Every other chain keeps its
 length and sense. The scan check of run 014 flushed all 20 chains of the 1.1 netlist.
+
+Release 1.2
+-----------
+
+Release 1.2 fixes two faults of the partition and gives the top a new ``ID``. Both levels are
+ECOs: the partition of the routed 1.0 partition, the top of the routed 1.1 top, made by
+``scripts/eco12.mk`` and ``flow/eco_stage.tcl``. Both blocks keep their names and ports. ``make
+handoff`` writes the 1.2 views into ``build/handoff/lsched_port_1_2/`` and
+``build/handoff/lsched_top_1_2/``, beside those of 1.0 and 1.1, with the same file names, and each
+folder's listing names its layout. The constraints are those of 1.0.
+
+What the chip keeps:
+
+- The pins and the outline of both levels. The partition's LEF abstract of 1.2 equals that of 1.0
+  line for line, so the eight copies stand where they stood.
+- Every register but ``ID``, the throughput, the line gap and the order of grants.
+
+What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.0 and 1.1
+     - release 1.2
+   * - ``ID``, 0x0000
+     - 0x4C530100, 0x4C530101
+     - 0x4C530102
+   * - pixels of lines of one or two cycles in the histogram
+     - left out
+     - counted, unfiltered
+   * - a receiver setting (``CTRL``, ``BLACK_0``, ``BLACK_1``, ``DEFECT``) against frame valid
+     - the copy reached the receiver before the AHB write ended, so a frame whose frame valid rose
+       in the last 10 to 26 ns of the write took the new value
+     - the write is acknowledged when the port takes it and the copy follows 20 clk_core cycles
+       later; the interface note gives the window (28 ns before the end of the data phase to its
+       end)
+   * - wait states of a receiver write
+     - until the receiver had answered
+     - as for any other port write
+
+The partition gains one scan flop on rx_clk and five on clk_core, so in each copy chain 2k holds
+4,472 registers and chain 2k + 1 holds 1,760, and each flips its sense. The top's own chains keep
+their lengths.
+

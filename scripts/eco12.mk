@@ -137,3 +137,23 @@ checks-1-2: $(PORT12)/6_final.odb $(PORT12)/lsched_port.lef $(TOP12)/6_final.odb
 	  fi; \
 	done; \
 	exit $$status
+
+# SWITCHING TEST OF RELEASE 1.2
+# The switching test with the patched bench on the patched RTL, then on the 1.2 netlists of both
+# levels, in a folder of its own.
+SWITCH12 := $(BUILD)/switch_1_2
+SWITCH12_BENCH := $(addprefix $(ECO12_SRC)/,model/lsched_model_pkg.sv tb/lsched_tb_pkg.sv tb/lsched_tb_late.sv \
+  tb/lsched_tb_ahb.sv tb/lsched_tb_camera.sv tb/lsched_tb_sink.sv tb/lsched_tb_exceptions.sv tb/lsched_tb.sv \
+  tb/lsched_tb_switch_check.sv tb/lsched_switch_tb.sv)
+
+.PHONY: switch-test-1-2 switch-test-1-2-rtl switch-test-1-2-netlist
+
+switch-test-1-2: switch-test-1-2-rtl switch-test-1-2-netlist
+
+switch-test-1-2-rtl: $(ECO12)/lsched_port.json
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory switch-test-rtl SWITCH=$(SWITCH12) \
+	  SWITCH_BENCH="$(SWITCH12_BENCH)" PORT_RTL="$(ECO12_PORT_RTL)" TOP_RTL="$(ECO12_TOP_RTL)"
+
+switch-test-1-2-netlist: $(ECO12)/lsched_port.json $(PORT12)/6_final.odb $(TOP12)/6_final.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory switch-test-netlist SWITCH=$(SWITCH12) \
+	  SWITCH_BENCH="$(SWITCH12_BENCH)" SWITCH_PORT_NETLIST=$(PORT12)/6_final.v SWITCH_TOP_NETLIST=$(TOP12)/6_final.v
