@@ -14,6 +14,21 @@ lsched_port,setup_slack_ns,0.15575
 lsched_port,synth_cells,23944
 lsched_port,timed_endpoints,38856
 lsched_port,wire_length_um,146436
+lsched_port_1_2,bench_line_cycles,960
+lsched_port_1_2,bench_line_gap,0
+lsched_port_1_2,cell_area_um2,4516.75
+lsched_port_1_2,core_area_um2,9429.98
+lsched_port_1_2,die_area_um2,9922.2
+lsched_port_1_2,excepted_endpoints,648
+lsched_port_1_2,exceptions,12
+lsched_port_1_2,hold_slack_ns,0.01212
+lsched_port_1_2,max_delays_ns,2.193
+lsched_port_1_2,period_ns,0.943
+lsched_port_1_2,power_mw,8.66043
+lsched_port_1_2,setup_slack_ns,0.15568
+lsched_port_1_2,synth_cells,24174
+lsched_port_1_2,timed_endpoints,38892
+lsched_port_1_2,wire_length_um,148558
 lsched_top,bench_line_cycles,960
 lsched_top,bench_line_gap,0
 lsched_top,cell_area_um2,5859.47

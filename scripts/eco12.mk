@@ -106,8 +106,8 @@ $(TOP12)/6_final.gds: $(TOP12)/6_final.odb $(PORT12)/6_final.gds $(PORT12)/lsche
 
 # The cells that the two stages removed, for the [frozen] exceptions of their sign-off configurations.
 eco-removed-1-2: $(PORT12)/6_final.odb $(TOP12)/6_final.odb scripts/eco_removed.py
-	python3 -B scripts/eco_removed.py --start 1.0 $(PORT12)/eco_record.txt signoff/lsched_port_1_2.removed.toml
-	python3 -B scripts/eco_removed.py --start 1.1 $(TOP12)/eco_record.txt signoff/lsched_top_1_2.removed.toml
+	python3 -B scripts/eco_removed.py --start 1.0 --target eco-removed-1-2 $(PORT12)/eco_record.txt signoff/lsched_port_1_2.removed.toml
+	python3 -B scripts/eco_removed.py --start 1.1 --target eco-removed-1-2 $(TOP12)/eco_record.txt signoff/lsched_top_1_2.removed.toml
 
 clean-1-2:
 	rm -rf $(ECO12) $(PORT12) $(TOP12)

@@ -10,6 +10,7 @@ def main():
     parser.add_argument("record", help="the ECO stage's record")
     parser.add_argument("out")
     parser.add_argument("--start", default="1.0", help="the release whose routed database the ECO changed")
+    parser.add_argument("--target", default="eco-removed", help="the make target that writes the file")
     arguments = parser.parse_args()
 
     removed = []
@@ -21,7 +22,7 @@ def main():
             sys.exit(f"eco_removed: unread line {line!r}")
     if not removed:
         sys.exit("eco_removed: the record lists no removed cell")
-    lines = ["# Written by scripts/eco_removed.py from the ECO stage's record (make eco-removed).",
+    lines = [f"# Written by scripts/eco_removed.py from the ECO stage's record (make {arguments.target}).",
              f"# Gates of {arguments.start} that the change leaves without a load: {len(removed)}.",
              "[frozen]",
              "except = ["]

@@ -1,4 +1,4 @@
-# Written by scripts/eco_removed.py from the ECO stage's record (make eco-removed).
+# Written by scripts/eco_removed.py from the ECO stage's record (make eco-removed-1-2).
 # Gates of 1.0 that the change leaves without a load: 139.
 [frozen]
 except = [

@@ -1,4 +1,4 @@
-# Written by scripts/eco_removed.py from the ECO stage's record (make eco-removed).
+# Written by scripts/eco_removed.py from the ECO stage's record (make eco-removed-1-2).
 # Gates of 1.1 that the change leaves without a load: 24.
 [frozen]
 except = [
