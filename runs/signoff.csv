@@ -44,6 +44,21 @@ lsched_top,setup_slack_ns,0.02394
 lsched_top,synth_cells,24654
 lsched_top,timed_endpoints,49262
 lsched_top,wire_length_um,756714
+lsched_top_1_2,bench_line_cycles,960
+lsched_top_1_2,bench_line_gap,0
+lsched_top_1_2,cell_area_um2,5913.31
+lsched_top_1_2,core_area_um2,215164
+lsched_top_1_2,die_area_um2,217194
+lsched_top_1_2,excepted_endpoints,512
+lsched_top_1_2,exceptions,14
+lsched_top_1_2,hold_slack_ns,0.017357
+lsched_top_1_2,max_delays_ns,2.193
+lsched_top_1_2,period_ns,0.943
+lsched_top_1_2,power_mw,154.891
+lsched_top_1_2,setup_slack_ns,0.026692
+lsched_top_1_2,synth_cells,24489
+lsched_top_1_2,timed_endpoints,49376
+lsched_top_1_2,wire_length_um,762123
 lsched_top_eco,bench_line_cycles,960
 lsched_top_eco,bench_line_gap,0
 lsched_top_eco,cell_area_um2,5913.76
