@@ -314,6 +314,53 @@ the stage that measures them has run.
      -
      -
 
+   * - 017
+     - 0b35c87
+     - lsched_port (1.2 ECO)
+     - trials 1 and 2 of the ECO on the routed 1.0 partition: goals met at 0.3 um of freed wire;
+       electrical failed on the histogram's new select
+     - +145.1 / (stage)
+     -
+     - +12.7 (stage)
+     - 0
+     - 0 (router)
+     - 370 cells added in trial 3
+     - 368 added, 139 removed
+   * - 017
+     - 6500470 layout
+     - lsched_port (1.2 ECO)
+     - trial 3 (slew repair of new nets): whole sign-off, 30 checks pass, record not yet written
+     - +155.7 / +395.1
+     - 0 / 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 4,516.8 cell area
+     - 370 added, 139 removed
+   * - 017
+     - 0b35c87 to 6500470
+     - lsched_top (1.2 ECO)
+     - trials 1 to 5 of the ID ECO on the routed 1.1 top: name clash, net goal missed with whole
+       cones, met with proved reuse (137 nets); equivalence 6 of 6
+     - +26.9 (stage)
+     -
+     - +24.9 (stage)
+     - 0
+     - 0 (router)
+     - 5,913.3 cell area
+     - 15 added, 24 removed
+   * - 018
+     - bad1727
+     - both 1.2 levels
+     - clean ``make signoff`` with the release bars: SIGNOFF PASS at both; own checks on the 1.2 layouts pass
+     - +155.7 / +395.1 (port), +26.7 / +186.3 (top)
+     - 0 / 0
+     - +12.1 (port), +17.4 (top)
+     - 0
+     - 0
+     - as run 017 (same DEFs)
+     - as run 017
+
 Rows marked "402be2d + flow" ran on that commit with the clock tree, routing and
 final stages added to the flow. Cells count neither taps nor fillers.
 
@@ -345,3 +392,7 @@ Records:
 - ``015-release-1.1.rst``: the clean ``make signoff`` of both 1.0 levels and the 1.1 ECO, the
   switching test with the patched bench, and the hand-off.
 - ``016-seed2-survivors.rst``: tests for the survivors of sign-off's second mutant draw.
+- ``017-eco-1.2.rst``: the release 1.2 ECOs of the partition and the top, the cause of the 1.1
+  trials' equivalence failure, the trials and the new tests.
+- ``018-release-1.2.rst``: the clean ``make signoff`` of release 1.2, the layouts' hashes and the
+  figures.

@@ -129,3 +129,10 @@ check judges the top on the 1.2 partition. Each configuration plants its fixed f
 The margins to keep are those of 1.0 at the partition (setup in r1 at SS +155.8 ps, worst hold
 +12.1 ps) and those of 1.1 at the top (+26.7 ps, +17.3 ps). The bin-index cones lie on rx_clk
 paths with more than 5 ns to spare, and the hold counter's paths start and end in ``port_regs``.
+
+``runs/017-eco-1.2.rst`` gives the queries, the trials and the partition's first whole sign-off,
+and ``runs/018-release-1.2.rst`` the release run: a clean ``make signoff`` that built all three
+releases and gave SIGNOFF PASS for both 1.2 configurations with the release bars, with every own
+check passing on the 1.2 layouts. ``make check-known-faults`` shows both fault tests failing on
+1.0 and passing on 1.2, and ``make switch-test-1-2`` runs the switching test on the 1.2 RTL and
+netlists.
