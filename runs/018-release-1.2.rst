@@ -70,8 +70,8 @@ sources)::
    release 1.2 check-reset-x: pass
    release 1.2 check-exceptions: pass
 
-The same ``make signoff`` at bad1727 then ran the own checks again on the same layouts; their
-verdicts are added here once that pass has ended.
+The same ``make signoff`` at bad1727 ran them again on the same layouts after both sign-offs, with
+the same seven passes, and ended with status 0.
 
 Flat timing of the 1.2 layouts, the 1.2 partition's netlist and parasitics under each copy::
 
