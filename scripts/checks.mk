@@ -165,8 +165,7 @@ KNOWN_RTL := $(sort $(PORT_RTL) $(TOP_RTL))
 KNOWN_BENCH := model/lsched_model_pkg.sv tb/lsched_tb_pkg.sv tb/lsched_tb_ahb.sv tb/lsched_tb_camera.sv \
   tb/lsched_tb_sink.sv tb/lsched_tb_exceptions.sv tb/lsched_tb.sv
 KNOWN_RTL_1_2 = $(sort $(ECO12_PORT_RTL) $(ECO12_TOP_RTL))
-KNOWN_BENCH_1_2 = $(addprefix $(ECO12_SRC)/,model/lsched_model_pkg.sv tb/lsched_tb_pkg.sv tb/lsched_tb_late.sv \
-  tb/lsched_tb_ahb.sv tb/lsched_tb_camera.sv tb/lsched_tb_sink.sv tb/lsched_tb_exceptions.sv tb/lsched_tb.sv)
+KNOWN_BENCH_1_2 = $(addprefix $(ECO12_SRC)/,$(ECO_BENCH_FILES))
 KNOWN_KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 
 .PHONY: check-known-faults

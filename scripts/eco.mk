@@ -93,9 +93,11 @@ eco-checks: $(ECO_TOP)/6_final.odb
 # The switching test on the patched RTL and bench, then on the ECO'd top's final netlist with the 1.0
 # partition's, in a folder of its own.
 ECO_SWITCH := $(BUILD)/switch_eco
-ECO_SWITCH_BENCH := $(addprefix $(ECO_SRC)/,model/lsched_model_pkg.sv tb/lsched_tb_pkg.sv tb/lsched_tb_late.sv \
-  tb/lsched_tb_ahb.sv tb/lsched_tb_camera.sv tb/lsched_tb_sink.sv tb/lsched_tb_exceptions.sv tb/lsched_tb.sv \
-  tb/lsched_tb_switch_check.sv tb/lsched_switch_tb.sv)
+# The bench files of a patched copy, which 1.1 and 1.2 share, and those of its switching test.
+ECO_BENCH_FILES := model/lsched_model_pkg.sv tb/lsched_tb_pkg.sv tb/lsched_tb_late.sv tb/lsched_tb_ahb.sv \
+  tb/lsched_tb_camera.sv tb/lsched_tb_sink.sv tb/lsched_tb_exceptions.sv tb/lsched_tb.sv
+ECO_SWITCH_FILES := $(ECO_BENCH_FILES) tb/lsched_tb_switch_check.sv tb/lsched_switch_tb.sv
+ECO_SWITCH_BENCH := $(addprefix $(ECO_SRC)/,$(ECO_SWITCH_FILES))
 
 .PHONY: eco-switch-test eco-switch-test-rtl eco-switch-test-netlist
 

@@ -142,9 +142,7 @@ checks-1-2: $(PORT12)/6_final.odb $(PORT12)/lsched_port.lef $(TOP12)/6_final.odb
 # The switching test with the patched bench on the patched RTL, then on the 1.2 netlists of both
 # levels, in a folder of its own.
 SWITCH12 := $(BUILD)/switch_1_2
-SWITCH12_BENCH := $(addprefix $(ECO12_SRC)/,model/lsched_model_pkg.sv tb/lsched_tb_pkg.sv tb/lsched_tb_late.sv \
-  tb/lsched_tb_ahb.sv tb/lsched_tb_camera.sv tb/lsched_tb_sink.sv tb/lsched_tb_exceptions.sv tb/lsched_tb.sv \
-  tb/lsched_tb_switch_check.sv tb/lsched_switch_tb.sv)
+SWITCH12_BENCH := $(addprefix $(ECO12_SRC)/,$(ECO_SWITCH_FILES))
 
 .PHONY: switch-test-1-2 switch-test-1-2-rtl switch-test-1-2-netlist
 
