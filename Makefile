@@ -286,6 +286,8 @@ pictures: $(PORT)/6_final.odb $(TOP)/6_final.odb
 # OWN CHECKS, HAND-OFF, SWITCHING TEST AND PROTOCOL MODELS
 include scripts/eco.mk
 include scripts/eco12.mk
+include scripts/eco13.mk
+include scripts/measure.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/switch.mk

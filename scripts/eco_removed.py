@@ -11,6 +11,7 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--start", default="1.0", help="the release whose routed database the ECO changed")
     parser.add_argument("--target", default="eco-removed", help="the make target that writes the file")
+    parser.add_argument("--reason", default="Gates of {start} that the change leaves without a load", help="the second comment line; {start} is the release")
     arguments = parser.parse_args()
 
     removed = []
@@ -23,7 +24,7 @@ def main():
     if not removed:
         sys.exit("eco_removed: the record lists no removed cell")
     lines = [f"# Written by scripts/eco_removed.py from the ECO stage's record (make {arguments.target}).",
-             f"# Gates of {arguments.start} that the change leaves without a load: {len(removed)}.",
+             f"# {arguments.reason.format(start=arguments.start)}: {len(removed)}.",
              "[frozen]",
              "except = ["]
     lines.extend(f'  "{name}",  # {master}' for name, master in sorted(removed))

@@ -1,0 +1,223 @@
+source flow/setup.tcl
+source flow/scenes.tcl
+source flow/checks.tcl
+source flow/eco_procs.tcl
+source flow/clock.tcl
+source $::env(PNR_HOOKS)
+source $::env(LEVEL_SETTINGS)
+source $::env(RECOVER_SETTINGS)
+set modes {r1 r2 shift}
+set corners {SS FF}
+set ::clock_tree_built 1
+read_corner_libs $corners
+read_db $::env(DB_IN)
+source $platform/setRC.tcl
+set_dont_use $flow_dont_use
+routing_setup
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# TIMING
+# On sign-off's extraction of the routed input, with the SDC read after it.
+define_mode_scenes $modes $corners
+read_spef $::env(SPEF_IN)
+read_mode_constraints $level $modes
+repair_setup
+set report_dir [file dirname $::env(DB_OUT)]
+set block [ord::get_db_block]
+set start_slacks [worst_slacks $modes]
+report_slacks "start" $start_slacks
+
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# CLASSES OF PATH
+# Each class of hold path keeps its own margin. A class is repaired with the paths of every other
+# class set false for hold, and those exceptions are taken back after it.
+set internal [concat [all_registers] [get_cells -quiet -filter "is_macro"]]
+set scan_inputs {}
+set macro_pins {}
+set data_pins {}
+foreach pin [all_registers -data_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+  if {[get_property $pin lib_pin_name] eq "SI" && [string match SDFH* [get_property [$pin instance] ref_name]]} {
+    lappend scan_inputs $pin
+  } else {
+    lappend data_pins $pin
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+      lappend macro_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set camera [get_ports -quiet $camera_ports]
+set other_inputs {}
+foreach port [all_inputs] {
+  if {$port ni $camera} {
+    lappend other_inputs $port
+  }
+}
+set paths [dict create \
+  camera [list [list -from $camera]] \
+  port [list [list -from $other_inputs] [list -to [all_outputs]]] \
+  macro [list [list -from $internal -to $macro_pins]] \
+  scan_in [list [list -from $internal -to $scan_inputs]] \
+  data [list [list -from $internal -to $data_pins]]]
+puts [format "hold: %d scan inputs, %d data pins, %d macro pins, %d camera inputs, %d other ports" \
+  [llength $scan_inputs] [llength $data_pins] [llength $macro_pins] [llength $camera] \
+  [expr {[llength $other_inputs] + [llength [all_outputs]]}]]
+
+proc class_exceptions {paths class action} {
+  foreach mode $::modes {
+    set_mode $mode
+    dict for {other specs} $paths {
+      if {$other eq $class} continue
+      foreach spec $specs {
+        if {![llength [lindex $spec 1]] || ([llength $spec] == 4 && ![llength [lindex $spec 3]])} continue
+        if {$action eq "set"} {
+          set_false_path -hold {*}$spec
+        } else {
+          unset_path_exceptions -hold {*}$spec
+        }
+      }
+    }
+  }
+  set_mode [lindex $::modes 0]
+}
+
+# HOLD REPAIR
+# Only new cells go in: every cell of the start keeps its size and place. The library's hold cells
+# are the only ones that repair may add, since one of them gives the delay of two or three buffers.
+remove_fillers
+global_route -start_incremental
+
+# SCAN LOADS OFF LATE NETS
+# A flop's output that is late in r1 or r2 no longer drives its scan hop straight once the hold cells
+# that stood there are gone: a hold cell beside the flop drives the scan input, as before.
+unset_dont_use $hold_cell_masters
+set late_drivers {}
+foreach mode {r1 r2} {
+  set_mode $mode
+  foreach pin $scan_inputs {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $late_drivers [$net getName]]} continue
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {[get_property $driver_pin slack_max] < [dict get $setup_floor $mode] + $scan_load_guard} {
+      dict set late_drivers [$net getName] $driver
+    }
+  }
+}
+set_mode r1
+set isolated 0
+foreach pin $scan_inputs {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {![dict exists $late_drivers [$net getName]]} continue
+  set driver [dict get $late_drivers [$net getName]]
+  insert_buffer -buffer_cell $scan_load_cell -net [$net getName] -load_pins [list $pin]
+  set cell [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+  lassign [[$driver getInst] getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  incr isolated
+}
+puts "hold: $isolated scan inputs moved off late nets behind $scan_load_cell"
+report_slacks "after the scan loads" [worst_slacks $modes]
+
+set kept {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+set_dont_use {BUF* INV* CKINV*}
+with_start_cells_locked $start_cells {
+  foreach {class margin} $hold_margins {
+    class_exceptions $paths $class set
+    puts "hold: class $class, margin $margin ps"
+    repair_hold_missed $margin
+    class_exceptions $paths $class unset
+  }
+}
+unset_dont_use {BUF* INV* CKINV*}
+set_dont_use $flow_dont_use
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+moved_cells $start_cells "repair"
+set hold_added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict incr hold_added [[$inst getMaster] getName]
+  }
+}
+puts "hold: cells added $hold_added"
+report_slacks "after repair" [worst_slacks $modes]
+
+# ROUTING
+with_start_cells_locked $start_cells detailed_placement
+moved_cells $start_cells "legalisation"
+set touched [changed_nets $start_cells]
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+moved_cells $start_cells "filling"
+
+set free_margin [expr {[info exists ::env(ECO_FREE_MARGIN)] ? $::env(ECO_FREE_MARGIN) : 0.3}]
+lassign [hold_wires $touched $start_cells $free_margin] held freed
+foreach name $freed {
+  dict set touched $name [$block findNet $name]
+}
+detailed_route -bottom_routing_layer M1 -top_routing_layer $top_routing_layer -output_drc $report_dir/hold_drc.rpt -verbose 1
+release_wires $held
+
+# RECORD
+set moved [llength [moved_cells $start_cells "routing"]]
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    incr added
+  }
+}
+set record [open $report_dir/hold_record.txt w]
+puts $record "cells added $added"
+puts $record "cells of the start changed or moved $moved"
+puts $record "nets routed again [dict size $touched]"
+dict for {master count} $hold_added {
+  puts $record "added $master $count"
+}
+close $record
+if {$moved} {
+  error "hold: $moved cells of the start changed or moved"
+}
+
+# CHECKS
+detailed_route -check_only -output_drc $report_dir/hold_final_drc.rpt
+set violations [routing_violations $report_dir/hold_final_drc.rpt]
+puts "hold: $violations routing violations"
+if {$violations != 0} {
+  error "hold: the routed layout breaks the rules in $violations places ($report_dir/hold_final_drc.rpt)"
+}
+check_antennas
+check_supplies
+
+# OUTPUTS
+set stem [file rootname $::env(DB_OUT)]
+write_db $::env(DB_OUT)
+write_def $stem.def
+write_verilog $stem.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+write_spef $stem.spef
