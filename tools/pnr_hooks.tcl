@@ -81,10 +81,3 @@ proc restore_case_analysis {held} {
   set_mode $current
   puts "hooks: case analysis set again on [expr {[llength $held] / 3}] ports"
 }
-
-# Hold repair that adds cells only where an end misses the margin. laypnr otherwise pads ends that
-# meet it narrowly (RSZ-9495), up to 0.6% of the area, and may move or downsize cells of the start.
-proc repair_hold_missed {margin} {
-  repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_size_down -skip_cell_moves -hold_missed_only \
-    -max_buffer_percent 10 -warn_on_max_buffer_count
-}

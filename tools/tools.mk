@@ -14,7 +14,8 @@ SYNTH = env $(SYNTH_SETTINGS) gatesyn tools/synth.tcl
 # laypnr runs an OpenROAD script and exits; the log is checked for constraints that matched nothing.
 # Steps that only laypnr has are procs in pnr_hooks.tcl, which every layout script sources.
 PNR_HOOKS := tools/pnr_hooks.tcl
-export PNR_HOOKS
+PNR_HOOKS_1_3 := tools/pnr_hooks_1_3.tcl
+export PNR_HOOKS PNR_HOOKS_1_3
 PNR = laypnr -exit
 PNR_LOG_CHECK = tools/check_log.sh
 
