@@ -244,3 +244,53 @@ count of each synthesis in the run table, and sign-off checks by name.
        partition query runs.
      - sign-off ``equiv`` on ``lsched_port_1_2`` and ``lsched_top_1_2``; the record of the
        partition ECO
+   * - J1
+     - Release 1.3 ECO. The plan had no goals, and its estimate was not filled when the first
+       trials ran.
+     - serious
+     - The estimate comes from trials outside the build and run 019, and both configurations hold
+       the goals before the build's stages run.
+     - sign-off ``goals`` on ``lsched_port_1_3`` and ``lsched_top_1_3``
+   * - J2
+     - Release 1.3 ECO. The hold stage did not check its routed result, and its repair could stop
+       short or eat setup slack with only a warning.
+     - serious
+     - ``flow/recover_check.tcl`` times the routed result on openroad's extraction and stops the
+       build on any negative hold slack. Repair keeps every path above the r1 floor, and goals hold
+       the worst setup slack of r1 and r2 to 1.2's.
+     - ``make lsched_port_1_3``, ``lsched_top_1_3`` (``check.txt``); sign-off ``slack`` and
+       ``goals``
+   * - J3
+     - Release 1.3 ECO. Taking back a class's false paths from a list of ports also took back the
+       SDC's own hold exceptions on any of them (rx_rst_n, the top's asynchronous inputs), so later
+       classes repaired paths that sign-off does not time.
+     - serious
+     - In each mode the port lists hold only inputs with a hold path there; the inputs without one
+       are counted before and after the repair, and a change stops the stage. A trial on the 1.2
+       partition showed the fault and the fix.
+     - the hold stage's log; sign-off ``crossings`` and ``slack``
+   * - J4
+     - Release 1.3 ECO. The new scan order wired scan inputs straight to a flop's output even where
+       a buffer that repaired a long wire stood on the hop, and a long hop could move to other flops
+       of its window. Synchronizer stages could change their successor.
+     - serious
+     - Buffered hops end segments and stay, a scan input is rewired only where its flop follows
+       another one, a hop over 20 um stays only between the flops that it joined, and every
+       synchronizer stage is a window end.
+     - ``check-chains-1-3`` (ends, length, sense, latches and flops of every chain against 1.2);
+       the recovery stage's hop figures; sign-off ``crossings``
+   * - J5
+     - Release 1.3 ECO. The hold margins, the hop bound and the threshold floor were not derived,
+       and rebuilding every hold chain left the top's camera inputs 356 ps short in a trial.
+     - serious
+     - ``eco/1.3/README.rst`` derives each from runs 010, 012, 019 and 020. The top keeps the
+       buffers that its camera inputs, ports and partition pins need; the floors are the 1.2
+       layouts' readings, fixed in the settings.
+     - the routed check of both levels, ``check-flat-timing`` on the 1.3 layouts
+   * - J6
+     - Release 1.3 ECO. The new fault broke a chain in a way that only the tracer saw, and nothing
+       compared the 1.3 chains with 1.2's.
+     - serious
+     - The 1.3 scan check flushes every chain and compares it with 1.2's. A second fault moves a
+       flop between the partition's chains, which leaves both well formed.
+     - sign-off ``faults`` (``broken_chain``, ``moved_flop``); ``check-chains-1-3``

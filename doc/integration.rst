@@ -646,3 +646,29 @@ The partition gains one scan flop on rx_clk and five on clk_core, so in each cop
 4,472 registers and chain 2k + 1 holds 1,760, and each flips its sense. The top's own chains keep
 their lengths.
 
+
+Release 1.3
+-----------
+
+Release 1.3 recovers area and power on the routed 1.2 layouts of both levels, made by
+``scripts/eco13.mk`` with ``flow/recover_stage.tcl`` and ``flow/hold_stage.tcl``. It changes no
+function: the RTL of both levels is that of 1.2, and ``ID`` keeps 0x4C530102. ``make handoff``
+writes the 1.3 views into ``build/handoff/lsched_port_1_3/`` and ``build/handoff/lsched_top_1_3/``
+beside the earlier ones.
+
+What the chip keeps:
+
+- The pins and the outline of both levels, so the eight copies stand where they stood, and every
+  register, throughput, line gap and order of grants of 1.2.
+- Every scan chain's ports, clock, lock-up latches, length and sense: chain 2k holds 4,472 registers
+  and chain 2k + 1 holds 1,760 in each copy, and the top's chains 16 to 19 hold 3,303, 3,321, 95
+  and 10.
+
+What changes:
+
+- The order of the registers within each chain. A pattern shifted in lands in other registers than
+  in 1.2, so test patterns must be generated from the 1.3 netlists.
+- Most hold-repair buffers are gone, and the hold delay that remains is made by the library's hold
+  cells (HB1 to HB4).
+- Cells of low or super-low threshold voltage off the critical paths are regular-Vt cells of the
+  same footprint.

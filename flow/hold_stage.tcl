@@ -4,6 +4,7 @@ source flow/checks.tcl
 source flow/eco_procs.tcl
 source flow/clock.tcl
 source $::env(PNR_HOOKS)
+source $::env(PNR_HOOKS_1_3)
 source $::env(LEVEL_SETTINGS)
 source $::env(RECOVER_SETTINGS)
 set modes {r1 r2 shift}
@@ -35,10 +36,12 @@ foreach inst [$block getInsts] {
 
 # CLASSES OF PATH
 # Each class of hold path keeps its own margin. A class is repaired with the paths of every other
-# class set false for hold, and those exceptions are taken back after it.
+# class set false for hold, and those exceptions are taken back after it. Taking back an exception
+# from a list of ports also takes back the SDC's own exceptions from any of them, so in each mode
+# the port lists hold only the inputs that have a hold path there, and the inputs without one are
+# counted before and after.
 set internal [concat [all_registers] [get_cells -quiet -filter "is_macro"]]
 set scan_inputs {}
-set macro_pins {}
 set data_pins {}
 foreach pin [all_registers -data_pins] {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
@@ -48,35 +51,72 @@ foreach pin [all_registers -data_pins] {
     lappend data_pins $pin
   }
 }
+set macro_pins {}
+set partition_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
-      lappend macro_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[[$inst getMaster] getName] eq $partition_master} {
+        lappend partition_pins $pin
+      } else {
+        lappend macro_pins $pin
+      }
     }
   }
 }
-set camera [get_ports -quiet $camera_ports]
-set other_inputs {}
-foreach port [all_inputs] {
-  if {$port ni $camera} {
-    lappend other_inputs $port
+
+proc camera_port {port patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern [get_full_name $port]]} {
+      return 1
+    }
   }
+  return 0
 }
-set paths [dict create \
-  camera [list [list -from $camera]] \
-  port [list [list -from $other_inputs] [list -to [all_outputs]]] \
-  macro [list [list -from $internal -to $macro_pins]] \
-  scan_in [list [list -from $internal -to $scan_inputs]] \
-  data [list [list -from $internal -to $data_pins]]]
-puts [format "hold: %d scan inputs, %d data pins, %d macro pins, %d camera inputs, %d other ports" \
-  [llength $scan_inputs] [llength $data_pins] [llength $macro_pins] [llength $camera] \
-  [expr {[llength $other_inputs] + [llength [all_outputs]]}]]
+proc untimed_inputs {mode} {
+  set_mode $mode
+  set untimed {}
+  foreach port [all_inputs -no_clocks] {
+    if {![llength [find_timing_paths -path_delay min -from $port -group_path_count 1]]} {
+      lappend untimed [get_full_name $port]
+    }
+  }
+  return $untimed
+}
+set paths {}
+set untimed {}
+foreach mode $modes {
+  dict set untimed $mode [untimed_inputs $mode]
+  set camera {}
+  set other_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] in [dict get $untimed $mode]} continue
+    if {[camera_port $port $camera_ports]} {
+      lappend camera $port
+    } else {
+      lappend other_inputs $port
+    }
+  }
+  dict set paths $mode [dict create \
+    camera [list [list -from $camera]] \
+    port [list [list -from $other_inputs] [list -to [all_outputs]]] \
+    partition [list [list -from $internal -to $partition_pins]] \
+    macro [list [list -from $internal -to $macro_pins]] \
+    scan_in [list [list -from $internal -to $scan_inputs]] \
+    data [list [list -from $internal -to $data_pins]]]
+  puts [format "hold: %s: %d camera inputs, %d other inputs with hold paths, %d without" \
+    $mode [llength $camera] [llength $other_inputs] [llength [dict get $untimed $mode]]]
+}
+set_mode [lindex $modes 0]
+puts [format "hold: %d scan inputs, %d data pins, %d macro pins, %d partition pins" \
+  [llength $scan_inputs] [llength $data_pins] [llength $macro_pins] [llength $partition_pins]]
 
 proc class_exceptions {paths class action} {
   foreach mode $::modes {
     set_mode $mode
-    dict for {other specs} $paths {
+    dict for {other specs} [dict get $paths $mode] {
       if {$other eq $class} continue
       foreach spec $specs {
         if {![llength [lindex $spec 1]] || ([llength $spec] == 4 && ![llength [lindex $spec 3]])} continue
@@ -94,6 +134,9 @@ proc class_exceptions {paths class action} {
 # HOLD REPAIR
 # Only new cells go in: every cell of the start keeps its size and place. The library's hold cells
 # are the only ones that repair may add, since one of them gives the delay of two or three buffers.
+# Repair keeps the setup slack of every path above the floor of r1. The router's timer reads r2 up to
+# 22 ps below sign-off, so a floor of r2 in its terms would refuse hold cells that sign-off allows;
+# sign-off's goals hold the worst slack of both modes to the 1.2 figures.
 remove_fillers
 global_route -start_incremental
 
@@ -142,12 +185,17 @@ with_start_cells_locked $start_cells {
   foreach {class margin} $hold_margins {
     class_exceptions $paths $class set
     puts "hold: class $class, margin $margin ps"
-    repair_hold_missed $margin
+    repair_hold_missed $margin [dict get $setup_floor r1]
     class_exceptions $paths $class unset
   }
 }
 unset_dont_use {BUF* INV* CKINV*}
 set_dont_use $flow_dont_use
+foreach mode $modes {
+  if {[untimed_inputs $mode] ne [dict get $untimed $mode]} {
+    error "hold: the inputs without a hold path in $mode changed during repair"
+  }
+}
 foreach inst $kept {
   $inst setDoNotTouch 0
 }
@@ -219,5 +267,3 @@ set stem [file rootname $::env(DB_OUT)]
 write_db $::env(DB_OUT)
 write_def $stem.def
 write_verilog $stem.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-write_spef $stem.spef

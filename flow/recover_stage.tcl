@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/scenes.tcl
 source flow/checks.tcl
 source flow/eco_procs.tcl
+source flow/clock.tcl
 source $::env(PNR_HOOKS)
 source $::env(LEVEL_SETTINGS)
 source $::env(RECOVER_SETTINGS)
@@ -21,6 +22,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 define_mode_scenes $modes $corners
 read_spef $::env(SPEF_IN)
 read_mode_constraints $level $modes
+# The level's own hold bounds, which the flow kept from the first repair on (repair_setup).
+repair_setup
 set report_dir [file dirname $::env(DB_OUT)]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -40,10 +43,11 @@ foreach inst [$block getInsts] {
 # entry, its exit, its sense and the flop ahead of each latch stay as they are.
 proc scan_source {iterm} {
   set net [$iterm getNet]
+  set buffered 0
   while {1} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
+        return [list port [$bterm getName] $buffered]
       }
     }
     set driver [$net getFirstOutput]
@@ -53,31 +57,38 @@ proc scan_source {iterm} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
-      return [list flop [$inst getName]]
+      return [list flop [$inst getName] $buffered]
     }
     if {[string match DLL* $master]} {
-      return [list latch [$inst getName]]
+      return [list latch [$inst getName] $buffered]
     }
     if {[string match INV* $master]} {
-      return [list inverter [$inst getName]]
+      return [list inverter [$inst getName] $buffered]
     }
     if {![regexp {^(BUF|HB)} $master]} {
       error "recover: scan path into [[$iterm getInst] getName] passes $master [$inst getName]"
+    }
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+      set buffered 1
     }
     set net [[$inst findITerm A] getNet]
   }
 }
 
+# A hop through a buffer that repaired a long wire is kept as it is: the flop behind it starts a
+# segment of its own.
 set scan_flops {}
 set successor {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   lappend scan_flops $inst
-  set source [scan_source [$inst findITerm SI]]
-  if {[lindex $source 0] eq "flop"} {
-    set from [lindex $source 1]
+  lassign [scan_source [$inst findITerm SI]] kind source buffered
+  if {$kind eq "flop" && !$buffered} {
+    set from $source
+  } elseif {$kind eq "flop"} {
+    set from buffered:[$inst getName]
   } else {
-    set from [join $source :]
+    set from $kind:$source
   }
   if {[dict exists $successor $from]} {
     error "recover: $from drives the scan inputs of [dict get $successor $from] and [$inst getName]"
@@ -86,7 +97,7 @@ foreach inst [$block getInsts] {
 }
 set segments {}
 dict for {from first} $successor {
-  if {![regexp {^(port|latch|inverter):} $from]} continue
+  if {![regexp {^(port|latch|inverter|buffered):} $from]} continue
   set segment [list $first]
   set name $first
   while {[dict exists $successor $name]} {
@@ -119,11 +130,11 @@ set_mode r1
 
 # SCAN ORDER
 # The place order of the start stays the frame of each segment. It is cut into windows of a few
-# flops between fixed ends, and each window takes, of its place order, its flops sorted by falling
-# clock arrival and a nearest-neighbour walk that keeps the arrival falling, the order whose hops
-# come later at their scan inputs by the least (beyond the allowance), and then the shortest. No
-# window gets longer than in the place order, and no hop longer than the bound unless the place
-# order had one there.
+# flops between fixed ends, and synchronizer stages are always window ends. Each window takes, of
+# its place order, its flops sorted by falling clock arrival and a nearest-neighbour walk that keeps
+# the arrival falling, the order whose hops come later at their scan inputs by the least (beyond
+# the allowance), and then the shortest. No window gets longer than in the place order, and a hop
+# over the bound stays only between the flops that it joined there.
 proc location_of {name} {
   set box [[[ord::get_db_block] findInst $name] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -169,28 +180,54 @@ proc falling_walk {first inner arrival place allowance} {
   }
   return $order
 }
-proc order_segment {segment arrival bound window allowance} {
+proc long_hops {order place bound} {
+  set hops {}
+  foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
+    if {[hop_length [dict get $place $a] [dict get $place $b]] > $bound} {
+      lappend hops $a>$b
+    }
+  }
+  return $hops
+}
+proc order_segment {segment arrival bound window allowance fixed} {
   set place {}
   foreach name $segment {
     dict set place $name [location_of $name]
   }
   set order [list [lindex $segment 0]]
-  for {set start 0} {$start < [llength $segment] - 1} {incr start [expr {$window + 1}]} {
-    set end [expr {min($start + $window + 1, [llength $segment] - 1)}]
+  set last_index [expr {[llength $segment] - 1}]
+  set start 0
+  while {$start < $last_index} {
+    set end [expr {min($start + $window + 1, $last_index)}]
+    for {set index [expr {$start + 1}]} {$index < $end} {incr index} {
+      if {[regexp $fixed [lindex $segment $index]]} {
+        set end $index
+        break
+      }
+    }
     set first [lindex $segment $start]
     set last [lindex $segment $end]
     set inner [lrange $segment [expr {$start + 1}] [expr {$end - 1}]]
     set sorted [lmap entry [lsort -real -decreasing -index 1 [lmap name $inner { list $name [dict get $arrival $name] }]] { lindex $entry 0 }]
-    set plain_key [window_key [list $first {*}$inner $last] $arrival $place $allowance]
-    set limit [expr {max($bound, [lindex $plain_key 2])}]
+    set plain [list $first {*}$inner $last]
+    set plain_key [window_key $plain $arrival $place $allowance]
+    set plain_long [long_hops $plain $place $bound]
     set best [list $plain_key $inner]
     foreach candidate [list $sorted [falling_walk $first $inner $arrival $place $allowance]] {
-      set key [window_key [list $first {*}$candidate $last] $arrival $place $allowance]
-      if {[lindex $key 2] <= $limit && [lindex $key 1] <= [lindex $plain_key 1] && [key_less $key [lindex $best 0]]} {
+      set trial [list $first {*}$candidate $last]
+      set key [window_key $trial $arrival $place $allowance]
+      set long_kept 1
+      foreach hop [long_hops $trial $place $bound] {
+        if {$hop ni $plain_long} {
+          set long_kept 0
+        }
+      }
+      if {$long_kept && [lindex $key 1] <= [lindex $plain_key 1] && [key_less $key [lindex $best 0]]} {
         set best [list $key $candidate]
       }
     }
     lappend order {*}[lindex $best 1] $last
+    set start $end
   }
   return $order
 }
@@ -219,7 +256,7 @@ proc hop_figures {segments arrival} {
 }
 
 set ordered [lmap segment $segments {
-  order_segment $segment $arrival [dbu $scan_hop_bound] $scan_window $scan_skew_allowance
+  order_segment $segment $arrival [dbu $scan_hop_bound] $scan_window $scan_skew_allowance $scan_fixed_flops
 }]
 foreach segment $segments new $ordered {
   if {[lsort $segment] ne [lsort $new] || [lindex $segment 0] ne [lindex $new 0] || [lindex $segment end] ne [lindex $new end]} {
@@ -230,13 +267,17 @@ puts "recover: scan hops of the start: [hop_figures $segments $arrival]"
 puts "recover: scan hops in the new order: [hop_figures $ordered $arrival]"
 
 # THRESHOLD FLAVOURS
-# A low or super-low Vt cell off the clock network goes to regular Vt of the same footprint where
-# its setup slack in r1 and r2 keeps the headroom above the start's worst slack. Batches whose swaps
-# bring a mode's worst slack under the start's are taken back.
-proc slacks_kept {start_slacks} {
+# A low or super-low Vt gate off the clock network goes to regular Vt of the same footprint where its
+# setup slack in r1 and r2 keeps the headroom above the floor, the worst slack of the 1.2 layout as
+# this timer reads it. Registers, latches and clock gates keep their flavour. In the partition,
+# gates on paths from its inputs or to its outputs keep theirs too, since the top times those paths
+# again with less slack than the partition's budgets leave.
+# A mode whose start reads under the floor (the floor is given to 0.1 ps) must not fall below its start.
+proc slacks_kept {floor start_slacks} {
   set slacks [worst_slacks {r1 r2}]
   foreach mode {r1 r2} {
-    if {[lindex [dict get $slacks $mode] 0] < [lindex [dict get $start_slacks $mode] 0]} {
+    set least [expr {min([dict get $floor $mode], [lindex [dict get $start_slacks $mode] 0])}]
+    if {[lindex [dict get $slacks $mode] 0] < $least} {
       return 0
     }
   }
@@ -258,16 +299,24 @@ proc setup_slack {inst mode} {
   }
   return $worst
 }
+set port_cones {}
+if {$vt_keep_port_cones} {
+  foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -only_cells] [get_fanin -to [all_outputs] -only_cells]] {
+    if {[get_full_name $cell] ne ""} {
+      dict set port_cones [[sta::sta_to_db_inst $cell] getName] 1
+    }
+  }
+}
 set swap_candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {_ASAP7_75t_(L|SL)$} [$master getName]] || [$master isSequential] || [$inst isDoNotTouch]} continue
-  if {[regexp $vt_keep [$inst getName]] || [regexp {^(ICG|DLL|DHL)} [$master getName]]} continue
+  if {[dict exists $port_cones [$inst getName]]} continue
+  if {[regexp $vt_keep [$inst getName]] || [regexp {^hold[0-9]+$} [$inst getName]] || [regexp {^(ICG|DLL|DHL)} [$master getName]]} continue
   if {[regular_twin [$master getName]] eq "NULL"} continue
   set room 1e30
   foreach mode {r1 r2} {
-    lassign [dict get $start_slacks $mode] floor
-    set room [expr {min($room, [setup_slack $inst $mode] - $floor)}]
+    set room [expr {min($room, [setup_slack $inst $mode] - [dict get $setup_floor $mode])}]
   }
   if {$room >= 1e29 || $room < $vt_headroom} continue
   lappend swap_candidates [list $room $inst [$master getName]]
@@ -276,8 +325,9 @@ foreach entry $swap_candidates {
   lassign $entry room inst master
   $inst swapMaster [regular_twin $master]
 }
-# A swapped cell whose paths came within the guard of the start's worst slack is taken back, until
-# none is left; a mode whose worst slack still fell takes every swap back.
+# A swapped cell whose paths came within the guard of the floor is taken back, until none is left,
+# and after ten rounds every one that is left goes back. A mode whose worst slack still fell under
+# the floor takes every swap back.
 set swapped_cells [lmap entry $swap_candidates { lindex $entry 1 }]
 set masters {}
 foreach entry $swap_candidates {
@@ -287,7 +337,7 @@ for {set round 1} {$round <= 10} {incr round} {
   set back {}
   foreach inst $swapped_cells {
     foreach mode {r1 r2} {
-      if {[setup_slack $inst $mode] - [lindex [dict get $start_slacks $mode] 0] < $vt_guard} {
+      if {$round == 10 || [setup_slack $inst $mode] - [dict get $setup_floor $mode] < $vt_guard} {
         lappend back $inst
         break
       }
@@ -306,7 +356,7 @@ for {set round 1} {$round <= 10} {incr round} {
   set swapped_cells $kept
   puts "recover: round $round of the swaps, [llength $back] taken back"
 }
-if {![slacks_kept $start_slacks]} {
+if {![slacks_kept $setup_floor $start_slacks]} {
   foreach inst $swapped_cells {
     $inst swapMaster [[ord::get_db] findMaster [dict get $masters $inst]]
   }
@@ -323,17 +373,184 @@ puts "recover: [dict size $swapped] cells swapped to regular Vt, [llength $swap_
 report_slacks "after the swaps" [worst_slacks $modes]
 
 # HOLD-REPAIR CELLS
-# Every hold-repair cell of the start goes; the hold stage puts delay back where sign-off's hold
-# slack, with the margin of its class of path, needs it.
+# The buffers of the classes that the hold stage rebuilds go in any case: those on scan hops, since
+# the hops change, and those before register data and SRAM pins, whose delay fewer hold cells give.
+# Every other one goes where the hold slack of the paths through it, less its delay and that of the
+# cells already taken out ahead of it on its chain, keeps the margin of its class of path in every
+# mode. Its delay is taken from the late arrivals, which bound it at both corners. A cell's class is
+# the first of camera, port, partition, macro, scan input and data among the paths through it.
 set hold_cells {}
 foreach inst [$block getInsts] {
   if {[regexp {^hold[0-9]+$} [$inst getName]]} {
     if {![regexp {^BUFx} [[$inst getMaster] getName]]} {
       error "recover: hold cell [$inst getName] is a [[$inst getMaster] getName]"
     }
-    lappend hold_cells $inst
+    dict set hold_cells [$inst getName] $inst
   }
 }
+
+proc hold_child_cells {inst hold_cells} {
+  set children {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[dict exists $hold_cells $name] && [$iterm isInputSignal]} {
+      lappend children $name
+    }
+  }
+  return $children
+}
+
+# The classes of the pins that a hold cell reaches through other hold cells.
+proc load_classes {inst hold_cells partition_master} {
+  set classes {}
+  set todo [list $inst]
+  while {[llength $todo]} {
+    set current [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set net [[$current findITerm Y] getNet]
+    if {[llength [$net getBTerms]]} {
+      dict set classes port 1
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[dict exists $hold_cells [$load getName]]} {
+        lappend todo $load
+      } elseif {[$master isBlock]} {
+        dict set classes [expr {[$master getName] eq $partition_master ? "partition" : "macro"}] 1
+      } elseif {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        dict set classes scan_in 1
+      } else {
+        dict set classes data 1
+      }
+    }
+  }
+  dict keys $classes
+}
+
+# The port behind a chain's input, through port buffers, if there is one.
+proc source_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match input* [[$driver getInst] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set parent {}
+dict for {name inst} $hold_cells {
+  foreach child [hold_child_cells $inst $hold_cells] {
+    dict set parent $child $name
+  }
+}
+set cell_class {}
+set cell_margin {}
+dict for {name inst} $hold_cells {
+  set classes [load_classes $inst $hold_cells $partition_master]
+  if {[llength $classes] > 1} {
+    set classes [lsearch -all -inline -not -exact $classes scan_in]
+  }
+  set root $name
+  while {[dict exists $parent $root]} {
+    set root [dict get $parent $root]
+  }
+  set port [source_port [[[dict get $hold_cells $root] findITerm A] getNet]]
+  if {$port ne ""} {
+    set class port
+    foreach pattern $camera_ports {
+      if {[string match $pattern $port]} {
+        set class camera
+      }
+    }
+    lappend classes $class
+  }
+  set margin 0.0
+  foreach class $classes {
+    set margin [expr {max($margin, [dict get $hold_margins $class])}]
+  }
+  set label data
+  foreach class {data scan_in macro partition port camera} {
+    if {$class in $classes} {
+      set label $class
+    }
+  }
+  dict set cell_class $name $label
+  dict set cell_margin $name $margin
+}
+
+set room {}
+set delay {}
+foreach mode $modes {
+  set_mode $mode
+  dict for {name inst} $hold_cells {
+    set a [get_pins $name/A]
+    set y [get_pins $name/Y]
+    set slack [get_property $y slack_min]
+    if {$slack eq "" || $slack > 1e29} {
+      set slack 1e30
+    }
+    set cell_delay 0.0
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        set cell_delay [expr {max($cell_delay, [get_property $y arrival_${side}_$edge] - [get_property $a arrival_${side}_$edge])}]
+      }
+    }
+    dict set room $name $mode [expr {$slack - [dict get $cell_margin $name]}]
+    dict set delay $name [expr {max([expr {[dict exists $delay $name] ? [dict get $delay $name] : 0.0}], $cell_delay)}]
+  }
+}
+set_mode [lindex $modes 0]
+
+# From each chain's first cell down: a cell goes if every mode keeps its room once the cells taken
+# out above it and its own delay are spent.
+set going {}
+set spent {}
+set todo {}
+dict for {name inst} $hold_cells {
+  if {![dict exists $parent $name]} {
+    lappend todo $name
+    dict set spent $name 0.0
+  }
+}
+while {[llength $todo]} {
+  set name [lindex $todo 0]
+  set todo [lrange $todo 1 end]
+  set above [dict get $spent $name]
+  set goes [expr {[dict get $cell_class $name] in $hold_rebuild_classes}]
+  if {!$goes} {
+    set goes 1
+    foreach mode $modes {
+      if {[dict get $room $name $mode] - $above - [dict get $delay $name] < 0} {
+        set goes 0
+      }
+    }
+  }
+  if {$goes} {
+    dict set going $name 1
+    set above [expr {$above + [dict get $delay $name]}]
+  }
+  foreach child [hold_child_cells [dict get $hold_cells $name] $hold_cells] {
+    dict set spent $child $above
+    lappend todo $child
+  }
+}
+set kept_hold [expr {[dict size $hold_cells] - [dict size $going]}]
+set by_class {}
+dict for {name class} $cell_class {
+  dict incr by_class "$class [expr {[dict exists $going $name] ? {removed} : {kept}}]"
+}
+puts "recover: of [dict size $hold_cells] hold-repair cells, [dict size $going] go and $kept_hold stay ($by_class)"
+set hold_cells [lmap name [dict keys $going] { dict get $hold_cells $name }]
+
 remove_fillers
 global_route -start_incremental
 set touched {}
@@ -394,7 +611,7 @@ foreach new $ordered {
   foreach previous [lrange $new 0 end-1] name [lrange $new 1 end] {
     set si [[$block findInst $name] findITerm SI]
     set qn [[[$block findInst $previous] findITerm QN] getNet]
-    if {[$si getNet] eq $qn} continue
+    if {[lindex [scan_source $si] 1] eq $previous} continue
     dict set touched [[$si getNet] getName] 1
     dict set touched [$qn getName] 1
     $si disconnect

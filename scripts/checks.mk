@@ -307,10 +307,10 @@ check-reset-x-refuses: tests/cases/reset_x_bad.py
 	grep -m 3 "RESET-X unknown" $(CHECKS)/bad/check_reset_x.log
 
 # SIGN-OFF
-# The current release, 1.2: its partition, then its top, one whole sign-off at a time, then every own
-# check on the 1.2 layouts. The 1.0 and 1.1 layouts are built on the way, since the 1.2 ECOs start from
-# them. Only SIGNOFF PASS at both levels and no failed check passes. SIGNOFF_ARGS (such as --only lock)
-# serves a quick trial of the target, which then cannot pass.
+# The current release, 1.3: its partition, then its top, one whole sign-off at a time, then every own
+# check on the 1.3 layouts. The 1.0, 1.1 and 1.2 layouts are built on the way, since each ECO starts
+# from the one before. Only SIGNOFF PASS at both levels and no failed check passes. SIGNOFF_ARGS (such
+# as --only lock) serves a quick trial of the target, which then cannot pass.
 SIGNOFF_ARGS ?=
 
 # $(call signoff_levels,LEVELS): each configuration in turn, with its verdict
@@ -327,13 +327,24 @@ define signoff_levels
 endef
 
 signoff: $(PORT_FINAL).def $(PORT_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).gds $(ECO_TOP)/6_final.gds \
-    $(ECO12)/lsched_port.json $(PORT12)/6_final.gds $(PORT12)/lsched_port.lef $(TOP12)/6_final.gds
+    $(ECO12)/lsched_port.json $(PORT12)/6_final.gds $(PORT12)/lsched_port.lef $(TOP12)/6_final.gds \
+    $(PORT13)/6_final.gds $(PORT13)/lsched_port.lef $(TOP13)/6_final.gds
+	status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-levels-1-3 || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks-1-3 || status=1; \
+	exit $$status
+
+.PHONY: signoff-levels-1-3 signoff-1-2 signoff-levels-1-2 signoff-1-0-1-1
+signoff-levels-1-3:
+	$(call signoff_levels,lsched_port_1_3 lsched_top_1_3)
+
+# Release 1.2, whose layouts are those of run 018 while the hashes in runs/018-release-1.2.rst hold.
+signoff-1-2: $(ECO12)/lsched_port.json $(PORT12)/6_final.gds $(PORT12)/lsched_port.lef $(TOP12)/6_final.gds
 	status=0; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-levels-1-2 || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks-1-2 || status=1; \
 	exit $$status
 
-.PHONY: signoff-levels-1-2 signoff-1-0-1-1
 signoff-levels-1-2:
 	$(call signoff_levels,lsched_port_1_2 lsched_top_1_2)
 

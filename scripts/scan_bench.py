@@ -343,7 +343,8 @@ def main():
         return 1
     summary = {}
     for chain_in, (trace, chain_out) in chains.items():
-        summary[chain_in] = {"scan_out": chain_out, "length": trace["length"], "inverting": trace["parity"], "lock-up latches": trace["latches"]}
+        summary[chain_in] = {"scan_out": chain_out, "length": trace["length"], "inverting": trace["parity"], "lock-up latches": trace["latches"],
+                             "flops": trace["flops"]}
         print(f"{arguments.top} {chain_in} to {chain_out}: {trace['length']} flops, inverting {trace['parity']}, {trace['latches']} lock-up latches")
     json.dump(summary, open(arguments.chains, "w"), indent=1)
     write_bench(arguments.bench, arguments.top, module, chains, arguments.seed)
