@@ -182,7 +182,7 @@ foreach inst [$block getInsts] {
 }
 set_dont_use {BUF* INV* CKINV*}
 with_start_cells_locked $start_cells {
-  foreach {class margin} $hold_margins {
+  foreach {class margin} $repair_margins {
     class_exceptions $paths $class set
     puts "hold: class $class, margin $margin ps"
     repair_hold_missed $margin [dict get $setup_floor r1]

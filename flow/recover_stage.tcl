@@ -378,7 +378,8 @@ report_slacks "after the swaps" [worst_slacks $modes]
 # Every other one goes where the hold slack of the paths through it, less its delay and that of the
 # cells already taken out ahead of it on its chain, keeps the margin of its class of path in every
 # mode. Its delay is taken from the late arrivals, which bound it at both corners. A cell's class is
-# the first of camera, port, partition, macro, scan input and data among the paths through it.
+# the first of camera, port, partition, macro, scan input and data among the paths through it, and a
+# path is a port's where logic reaches the chain from a data input.
 set hold_cells {}
 foreach inst [$block getInsts] {
   if {[regexp {^hold[0-9]+$} [$inst getName]]} {
@@ -429,21 +430,19 @@ proc load_classes {inst hold_cells partition_master} {
   dict keys $classes
 }
 
-# The port behind a chain's input, through port buffers, if there is one.
-proc source_port {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
+# The data inputs from which logic reaches a chain's input.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  dict set data_inputs [get_full_name $port] 1
+}
+proc source_ports {pin data_inputs} {
+  set ports {}
+  foreach start [get_fanin -to $pin -startpoints_only] {
+    if {[dict exists $data_inputs [get_full_name $start]]} {
+      lappend ports [get_full_name $start]
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match input* [[$driver getInst] getName]]} {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
   }
-  return ""
+  return $ports
 }
 
 set parent {}
@@ -454,6 +453,7 @@ dict for {name inst} $hold_cells {
 }
 set cell_class {}
 set cell_margin {}
+set root_ports {}
 dict for {name inst} $hold_cells {
   set classes [load_classes $inst $hold_cells $partition_master]
   if {[llength $classes] > 1} {
@@ -463,8 +463,10 @@ dict for {name inst} $hold_cells {
   while {[dict exists $parent $root]} {
     set root [dict get $parent $root]
   }
-  set port [source_port [[[dict get $hold_cells $root] findITerm A] getNet]]
-  if {$port ne ""} {
+  if {![dict exists $root_ports $root]} {
+    dict set root_ports $root [source_ports [get_pins $root/A] $data_inputs]
+  }
+  foreach port [dict get $root_ports $root] {
     set class port
     foreach pattern $camera_ports {
       if {[string match $pattern $port]} {
@@ -473,6 +475,7 @@ dict for {name inst} $hold_cells {
     }
     lappend classes $class
   }
+  set classes [lsort -unique $classes]
   set margin 0.0
   foreach class $classes {
     set margin [expr {max($margin, [dict get $hold_margins $class])}]

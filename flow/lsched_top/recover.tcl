@@ -16,6 +16,10 @@ set camera_ports {cam*_data* cam*_fv cam*_lv}
 set partition_master lsched_port
 set hold_margins {camera 25.0 port 2.0 partition 25.0 macro 2.0 data 2.0 scan_in 2.0}
 set hold_rebuild_classes {scan_in data macro}
+# The hold stage pads to the margin only the classes that it rebuilds. The others keep the buffers
+# that their margin needs, and get cells only where hold is missed, so that paths the recovery left
+# alone keep 1.2's delay.
+set repair_margins {camera 0.0 port 0.0 partition 0.0 macro 2.0 data 2.0 scan_in 2.0}
 
 # SETUP FLOOR
 # The worst setup slacks of the 1.2 layout at SS as the router's timer reads them on sign-off's
