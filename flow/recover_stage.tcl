@@ -22,8 +22,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 define_mode_scenes $modes $corners
 read_spef $::env(SPEF_IN)
 read_mode_constraints $level $modes
-# The level's own hold bounds, which the flow kept from the first repair on (repair_setup).
-repair_setup
+recover_bounds
 set report_dir [file dirname $::env(DB_OUT)]
 set block [ord::get_db_block]
 set db [ord::get_db]

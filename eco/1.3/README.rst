@@ -52,7 +52,8 @@ with sign-off's timer.
    b. Hold-repair buffers. Those of the classes that the hold stage rebuilds go in any case (below).
       Every other one goes where the hold slack of the paths through it, less its delay and that of
       the buffers already taken out ahead of it on its chain, keeps the margin of its class in every
-      mode. The delay is taken from the late arrivals, which bound it at both corners.
+      mode. The delay is taken from the late arrivals, which bound it at both corners. A chain is a
+      port's (or a camera input's) where logic reaches its input from a data input of the level.
    c. Scan order. Each chain is cut into segments at its ports, lock-up latches and inverters and at
       buffers that repaired a long scan wire. A segment keeps its first and last flop, its clock and
       its length. Its place order is cut into windows of six flops, and every synchronizer stage is
@@ -70,9 +71,12 @@ with sign-off's timer.
       of setup slack above the floor in r1 or r2, an HB1 cell beside the flop drives the scan input,
       as a hold buffer did in 1.2.
    b. Hold repair, class by class, with the paths of the other classes set false for hold in every
-      mode, adding only the library's hold cells (HB1 to HB4) where an endpoint misses its margin.
-      One hold cell gives the delay of two or three buffers in less area. Repair keeps every path's
-      setup slack above the r1 floor, and every cell of the start keeps its size and place.
+      mode, adding only the library's hold cells (HB1 to HB4). One hold cell gives the delay of two
+      or three buffers in less area. A rebuilt class is padded to its margin. The classes whose
+      buffers stay get cells only where hold is missed, so that the paths that the recovery left
+      alone keep the delay of 1.2: padding the partition's ports to 25 ps took 22 ps of r2 setup
+      from ``cfg_req`` in the first build (run 020). Repair keeps every path's setup slack above the
+      r1 floor, and every cell of the start keeps its size and place.
    c. The new cells are legalised with every other cell locked, and routed with every other net
       held.
 
@@ -113,10 +117,12 @@ run 020), and the gap between the level's own timing and flat timing for that cl
        block alone (sign-off command's help, closing topic, section "asap7, at 20,000 cells and
        more"). None at the top.
 
-The partition also keeps the flow's bound of 50 ps on shift hold between its receiver and core
-registers (``hold_margin_across_receiver``). At the top the two clock pins take scan_clk over
-separate trunks, whose OCV took 45 to 80 ps from those checks in flat timing on the layouts of run
-008. Run 019 found 74 of the partition's data chains kept by this bound alone; they stay.
+The partition's stages also keep a bound on shift hold between its receiver and core registers
+(``hold_margin_across_receiver``). At the top the two clock pins take scan_clk over separate
+trunks, whose OCV took 45 to 80 ps from those checks in flat timing on the layouts of run 008. The
+flow kept 50 ps from the first repair on, and 1.2's chains of buffers gave more than that. With
+50 ps the first 1.3 build read flat shift hold 10.7 ps short at SS (run 020), so the 1.3 stages
+keep 80 ps, the upper end of that range (``recover_bounds`` in the partition's settings).
 
 Rebuilt classes
 ---------------

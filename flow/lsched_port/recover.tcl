@@ -27,3 +27,12 @@ set repair_margins {camera 0.0 port 0.0 partition 0.0 macro 8.0 data 8.0 scan_in
 set setup_floor {r1 150.1 r2 375.9}
 set scan_load_guard 5.0
 set scan_load_cell HB1xp67_ASAP7_75t_R
+
+# RECEIVER CROSSINGS
+# At the top the receiver and core clock pins take scan_clk over separate trunks. With the bound of
+# 50 ps that the flow kept from the first repair on, flat timing of the first 1.3 build read shift
+# hold 10.7 ps short at SS and 3.2 ps at FF on those paths (u_port4, rd_gray into its synchronizer),
+# so the 1.3 stages keep 80 ps, the upper end of the 45 to 80 ps that the trunks' OCV took in run 008.
+proc recover_bounds {} {
+  hold_margin_across_receiver 80.0
+}

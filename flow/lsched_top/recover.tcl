@@ -27,3 +27,6 @@ set repair_margins {camera 0.0 port 0.0 partition 0.0 macro 2.0 data 2.0 scan_in
 set setup_floor {r1 27.0 r2 186.6}
 set scan_load_guard 5.0
 set scan_load_cell HB1xp67_ASAP7_75t_R
+
+# LEVEL BOUNDS
+proc recover_bounds {} {}
