@@ -184,3 +184,15 @@ SWITCH13 := $(BUILD)/switch_1_3
 switch-test-1-3: $(ECO12)/lsched_port.json $(PORT13)/6_final.odb $(TOP13)/6_final.odb
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory switch-test-netlist SWITCH=$(SWITCH13) \
 	  SWITCH_BENCH="$(SWITCH12_BENCH)" SWITCH_PORT_NETLIST=$(PORT13)/6_final.v SWITCH_TOP_NETLIST=$(TOP13)/6_final.v
+
+# PICTURE
+# The 1.3 top with the cells that the 1.2 top lacks (the hold cells of 1.3) highlighted. The GUI's
+# exit status says nothing, so the picture counts only once written with cells highlighted.
+.PHONY: picture-1-3
+picture-1-3: $(TOP13)/6_final.odb
+	mkdir -p doc/images
+	rm -f $(TOP13)/picture.png
+	env QT_QPA_PLATFORM=offscreen $(TOP13_ENV) DEF_IN=$(TOP13)/6_final.def BASE_DEF=$(TOP12)/6_final.def \
+	  PNG_OUT=$(CURDIR)/$(TOP13)/picture.png RESOLUTION=0.08 openroad -gui -no_init flow/picture.tcl > $(TOP13)/logs/picture.log 2>&1
+	grep "^highlighted [1-9]" $(TOP13)/logs/picture.log && test -s $(TOP13)/picture.png
+	cp $(TOP13)/picture.png doc/images/lsched_top_1_3.png
