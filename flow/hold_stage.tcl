@@ -51,6 +51,42 @@ foreach pin [all_registers -data_pins] {
     lappend data_pins $pin
   }
 }
+# Register data paths within one clock of r1, and those that cross between clocks, such as a
+# partition's receiver and core sides.
+set_mode r1
+set data_specs {}
+set crossing_specs {}
+set data_pin_set {}
+foreach pin $data_pins {
+  dict set data_pin_set [get_full_name $pin] $pin
+}
+foreach clock [all_clocks] {
+  set registers [all_registers -clock $clock -cells]
+  if {![llength $registers]} continue
+  set own {}
+  foreach pin [all_registers -clock $clock -data_pins] {
+    if {[dict exists $data_pin_set [get_full_name $pin]]} {
+      dict set own [get_full_name $pin] $pin
+    }
+  }
+  set other {}
+  dict for {name pin} $data_pin_set {
+    if {![dict exists $own $name]} {
+      lappend other $pin
+    }
+  }
+  if {[dict size $own]} {
+    lappend data_specs [list -from $registers -to [dict values $own]]
+  }
+  if {[llength $other]} {
+    lappend crossing_specs [list -from $registers -to $other]
+  }
+}
+set macros [get_cells -quiet -filter "is_macro"]
+if {[llength $macros]} {
+  lappend data_specs [list -from $macros -to $data_pins]
+}
+
 set macro_pins {}
 set partition_pins {}
 foreach inst [$block getInsts] {
@@ -105,7 +141,8 @@ foreach mode $modes {
     partition [list [list -from $internal -to $partition_pins]] \
     macro [list [list -from $internal -to $macro_pins]] \
     scan_in [list [list -from $internal -to $scan_inputs]] \
-    data [list [list -from $internal -to $data_pins]]]
+    crossing $crossing_specs \
+    data $data_specs]
   puts [format "hold: %s: %d camera inputs, %d other inputs with hold paths, %d without" \
     $mode [llength $camera] [llength $other_inputs] [llength [dict get $untimed $mode]]]
 }
@@ -134,9 +171,10 @@ proc class_exceptions {paths class action} {
 # HOLD REPAIR
 # Only new cells go in: every cell of the start keeps its size and place. The library's hold cells
 # are the only ones that repair may add, since one of them gives the delay of two or three buffers.
-# Repair keeps the setup slack of every path above the floor of r1. The router's timer reads r2 up to
-# 22 ps below sign-off, so a floor of r2 in its terms would refuse hold cells that sign-off allows;
-# sign-off's goals hold the worst slack of both modes to the 1.2 figures.
+# Repair keeps the setup slack of every path above the level's 1.2 worst slack in r1 as sign-off read
+# it: on paths inside the level the router's timer reads what sign-off reads. The router reads r2 up
+# to 22 ps below sign-off at the ports, so a floor of r2 in its terms would refuse hold cells that
+# sign-off allows; sign-off's goals hold the worst slack of both modes to the 1.2 figures.
 remove_fillers
 global_route -start_incremental
 
@@ -185,7 +223,7 @@ with_start_cells_locked $start_cells {
   foreach {class margin} $repair_margins {
     class_exceptions $paths $class set
     puts "hold: class $class, margin $margin ps"
-    repair_hold_missed $margin [dict get $setup_floor r1]
+    repair_hold_missed $margin $repair_setup_floor
     class_exceptions $paths $class unset
   }
 }

@@ -377,8 +377,8 @@ report_slacks "after the swaps" [worst_slacks $modes]
 # Every other one goes where the hold slack of the paths through it, less its delay and that of the
 # cells already taken out ahead of it on its chain, keeps the margin of its class of path in every
 # mode. Its delay is taken from the late arrivals, which bound it at both corners. A cell's class is
-# the first of camera, port, partition, macro, scan input and data among the paths through it, and a
-# path is a port's where logic reaches the chain from a data input.
+# the first of camera, port, partition, macro, clock crossing, scan input and data among the paths
+# through it, and a path is a port's where logic reaches the chain from a data input.
 set hold_cells {}
 foreach inst [$block getInsts] {
   if {[regexp {^hold[0-9]+$} [$inst getName]]} {
@@ -450,9 +450,32 @@ dict for {name inst} $hold_cells {
     dict set parent $child $name
   }
 }
+# A chain whose logic joins registers of different clocks in r1 crosses between domains, such as a
+# partition's receiver and core sides, whose paths the flat shift timing judges across two trunks.
+proc register_clocks {pins} {
+  set clocks {}
+  foreach pin $pins {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} continue
+    set inst [$db_pin getInst]
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] {
+      dict set clocks [get_full_name $clock] 1
+    }
+  }
+  lsort [dict keys $clocks]
+}
+proc crosses {root last} {
+  set_mode r1
+  set launch [register_clocks [get_fanin -to [get_pins $root/A] -startpoints_only]]
+  set capture [register_clocks [get_fanout -from [get_pins $last/Y] -endpoints_only]]
+  expr {[llength $launch] && [llength $capture] && $launch ne $capture}
+}
+
 set cell_class {}
 set cell_margin {}
 set root_ports {}
+set root_crosses {}
 dict for {name inst} $hold_cells {
   set classes [load_classes $inst $hold_cells $partition_master]
   if {[llength $classes] > 1} {
@@ -475,12 +498,20 @@ dict for {name inst} $hold_cells {
     lappend classes $class
   }
   set classes [lsort -unique $classes]
+  if {$classes eq "data"} {
+    if {![dict exists $root_crosses $root]} {
+      dict set root_crosses $root [crosses $root $name]
+    }
+    if {[dict get $root_crosses $root]} {
+      set classes crossing
+    }
+  }
   set margin 0.0
   foreach class $classes {
     set margin [expr {max($margin, [dict get $hold_margins $class])}]
   }
   set label data
-  foreach class {data scan_in macro partition port camera} {
+  foreach class {data scan_in crossing macro partition port camera} {
     if {$class in $classes} {
       set label $class
     }

@@ -1,11 +1,7 @@
 # Written by scripts/eco_removed.py from the ECO stage's record (make eco-removed-1-3).
-# Hold-repair cells of 1.2 that the recovery stage removed: 1538.
+# Hold-repair cells of 1.2 that the recovery stage removed: 1102.
 [frozen]
 except = [
-  "hold1541",  # BUFx2_ASAP7_75t_R
-  "hold1542",  # BUFx4_ASAP7_75t_R
-  "hold1543",  # BUFx2_ASAP7_75t_R
-  "hold1544",  # BUFx4_ASAP7_75t_R
   "hold1545",  # BUFx4_ASAP7_75t_R
   "hold1546",  # BUFx4_ASAP7_75t_R
   "hold1547",  # BUFx4_ASAP7_75t_R
@@ -270,20 +266,8 @@ except = [
   "hold1806",  # BUFx4_ASAP7_75t_R
   "hold1807",  # BUFx4_ASAP7_75t_R
   "hold1808",  # BUFx4_ASAP7_75t_R
-  "hold1809",  # BUFx4_ASAP7_75t_R
-  "hold1810",  # BUFx4_ASAP7_75t_R
-  "hold1811",  # BUFx4_ASAP7_75t_R
-  "hold1812",  # BUFx4_ASAP7_75t_R
-  "hold1813",  # BUFx4_ASAP7_75t_R
-  "hold1814",  # BUFx4_ASAP7_75t_R
-  "hold1815",  # BUFx4_ASAP7_75t_R
-  "hold1816",  # BUFx4_ASAP7_75t_R
   "hold1817",  # BUFx2_ASAP7_75t_R
   "hold1818",  # BUFx4_ASAP7_75t_R
-  "hold1819",  # BUFx2_ASAP7_75t_R
-  "hold1820",  # BUFx4_ASAP7_75t_R
-  "hold1821",  # BUFx4_ASAP7_75t_R
-  "hold1822",  # BUFx4_ASAP7_75t_R
   "hold1823",  # BUFx4_ASAP7_75t_R
   "hold1824",  # BUFx4_ASAP7_75t_R
   "hold1825",  # BUFx4_ASAP7_75t_R
@@ -293,9 +277,6 @@ except = [
   "hold1829",  # BUFx4_ASAP7_75t_R
   "hold1830",  # BUFx4_ASAP7_75t_R
   "hold1831",  # BUFx4_ASAP7_75t_R
-  "hold1832",  # BUFx4_ASAP7_75t_R
-  "hold1833",  # BUFx4_ASAP7_75t_R
-  "hold1834",  # BUFx4_ASAP7_75t_R
   "hold1835",  # BUFx2_ASAP7_75t_R
   "hold1836",  # BUFx4_ASAP7_75t_R
   "hold1837",  # BUFx4_ASAP7_75t_R
@@ -418,8 +399,6 @@ except = [
   "hold1954",  # BUFx4_ASAP7_75t_R
   "hold1955",  # BUFx4_ASAP7_75t_R
   "hold1956",  # BUFx4_ASAP7_75t_R
-  "hold1957",  # BUFx4_ASAP7_75t_R
-  "hold1958",  # BUFx4_ASAP7_75t_R
   "hold1959",  # BUFx4_ASAP7_75t_R
   "hold1960",  # BUFx4_ASAP7_75t_R
   "hold1961",  # BUFx4_ASAP7_75t_R
@@ -438,312 +417,8 @@ except = [
   "hold1974",  # BUFx4_ASAP7_75t_R
   "hold1975",  # BUFx4_ASAP7_75t_R
   "hold1976",  # BUFx4_ASAP7_75t_R
-  "hold1977",  # BUFx4_ASAP7_75t_R
-  "hold1978",  # BUFx4_ASAP7_75t_R
-  "hold1979",  # BUFx4_ASAP7_75t_R
-  "hold1980",  # BUFx4_ASAP7_75t_R
-  "hold1981",  # BUFx2_ASAP7_75t_R
-  "hold1982",  # BUFx4_ASAP7_75t_R
-  "hold1983",  # BUFx2_ASAP7_75t_R
-  "hold1984",  # BUFx4_ASAP7_75t_R
-  "hold1985",  # BUFx2_ASAP7_75t_R
-  "hold1986",  # BUFx4_ASAP7_75t_R
-  "hold1987",  # BUFx4_ASAP7_75t_R
-  "hold1988",  # BUFx4_ASAP7_75t_R
-  "hold1989",  # BUFx4_ASAP7_75t_R
-  "hold1990",  # BUFx4_ASAP7_75t_R
-  "hold1991",  # BUFx4_ASAP7_75t_R
-  "hold1992",  # BUFx4_ASAP7_75t_R
-  "hold1993",  # BUFx4_ASAP7_75t_R
-  "hold1994",  # BUFx4_ASAP7_75t_R
-  "hold1995",  # BUFx4_ASAP7_75t_R
-  "hold1996",  # BUFx4_ASAP7_75t_R
-  "hold1997",  # BUFx4_ASAP7_75t_R
-  "hold1998",  # BUFx4_ASAP7_75t_R
-  "hold1999",  # BUFx4_ASAP7_75t_R
-  "hold2000",  # BUFx4_ASAP7_75t_R
-  "hold2001",  # BUFx4_ASAP7_75t_R
-  "hold2002",  # BUFx4_ASAP7_75t_R
-  "hold2003",  # BUFx4_ASAP7_75t_R
-  "hold2004",  # BUFx4_ASAP7_75t_R
-  "hold2005",  # BUFx4_ASAP7_75t_R
-  "hold2006",  # BUFx4_ASAP7_75t_R
-  "hold2007",  # BUFx4_ASAP7_75t_R
-  "hold2008",  # BUFx4_ASAP7_75t_R
-  "hold2009",  # BUFx4_ASAP7_75t_R
-  "hold2010",  # BUFx4_ASAP7_75t_R
-  "hold2011",  # BUFx4_ASAP7_75t_R
-  "hold2012",  # BUFx4_ASAP7_75t_R
-  "hold2013",  # BUFx2_ASAP7_75t_R
-  "hold2014",  # BUFx4_ASAP7_75t_R
-  "hold2015",  # BUFx2_ASAP7_75t_R
-  "hold2016",  # BUFx2_ASAP7_75t_R
-  "hold2017",  # BUFx2_ASAP7_75t_R
-  "hold2018",  # BUFx2_ASAP7_75t_R
-  "hold2019",  # BUFx4_ASAP7_75t_R
-  "hold2020",  # BUFx4_ASAP7_75t_R
-  "hold2021",  # BUFx4_ASAP7_75t_R
-  "hold2022",  # BUFx4_ASAP7_75t_R
-  "hold2023",  # BUFx4_ASAP7_75t_R
-  "hold2024",  # BUFx4_ASAP7_75t_R
-  "hold2025",  # BUFx4_ASAP7_75t_R
-  "hold2026",  # BUFx4_ASAP7_75t_R
-  "hold2027",  # BUFx4_ASAP7_75t_R
   "hold2030",  # BUFx2_ASAP7_75t_R
   "hold2031",  # BUFx2_ASAP7_75t_R
-  "hold2068",  # BUFx4_ASAP7_75t_R
-  "hold2118",  # BUFx2_ASAP7_75t_R
-  "hold2119",  # BUFx2_ASAP7_75t_R
-  "hold2120",  # BUFx4_ASAP7_75t_R
-  "hold2121",  # BUFx4_ASAP7_75t_R
-  "hold2122",  # BUFx4_ASAP7_75t_R
-  "hold2123",  # BUFx2_ASAP7_75t_R
-  "hold2124",  # BUFx2_ASAP7_75t_R
-  "hold2125",  # BUFx2_ASAP7_75t_R
-  "hold2126",  # BUFx4_ASAP7_75t_R
-  "hold2127",  # BUFx4_ASAP7_75t_R
-  "hold2128",  # BUFx2_ASAP7_75t_R
-  "hold2129",  # BUFx2_ASAP7_75t_R
-  "hold2130",  # BUFx2_ASAP7_75t_R
-  "hold2131",  # BUFx4_ASAP7_75t_R
-  "hold2132",  # BUFx4_ASAP7_75t_R
-  "hold2133",  # BUFx2_ASAP7_75t_R
-  "hold2134",  # BUFx2_ASAP7_75t_R
-  "hold2135",  # BUFx2_ASAP7_75t_R
-  "hold2136",  # BUFx4_ASAP7_75t_R
-  "hold2137",  # BUFx4_ASAP7_75t_R
-  "hold2138",  # BUFx2_ASAP7_75t_R
-  "hold2139",  # BUFx2_ASAP7_75t_R
-  "hold2140",  # BUFx2_ASAP7_75t_R
-  "hold2141",  # BUFx4_ASAP7_75t_R
-  "hold2142",  # BUFx4_ASAP7_75t_R
-  "hold2143",  # BUFx4_ASAP7_75t_R
-  "hold2144",  # BUFx4_ASAP7_75t_R
-  "hold2145",  # BUFx4_ASAP7_75t_R
-  "hold2146",  # BUFx4_ASAP7_75t_R
-  "hold2147",  # BUFx4_ASAP7_75t_R
-  "hold2148",  # BUFx4_ASAP7_75t_R
-  "hold2149",  # BUFx4_ASAP7_75t_R
-  "hold2150",  # BUFx4_ASAP7_75t_R
-  "hold2151",  # BUFx4_ASAP7_75t_R
-  "hold2152",  # BUFx4_ASAP7_75t_R
-  "hold2153",  # BUFx4_ASAP7_75t_R
-  "hold2154",  # BUFx4_ASAP7_75t_R
-  "hold2155",  # BUFx4_ASAP7_75t_R
-  "hold2156",  # BUFx4_ASAP7_75t_R
-  "hold2157",  # BUFx4_ASAP7_75t_R
-  "hold2158",  # BUFx4_ASAP7_75t_R
-  "hold2159",  # BUFx4_ASAP7_75t_R
-  "hold2160",  # BUFx4_ASAP7_75t_R
-  "hold2161",  # BUFx4_ASAP7_75t_R
-  "hold2162",  # BUFx4_ASAP7_75t_R
-  "hold2163",  # BUFx4_ASAP7_75t_R
-  "hold2164",  # BUFx4_ASAP7_75t_R
-  "hold2165",  # BUFx4_ASAP7_75t_R
-  "hold2166",  # BUFx4_ASAP7_75t_R
-  "hold2167",  # BUFx4_ASAP7_75t_R
-  "hold2168",  # BUFx4_ASAP7_75t_R
-  "hold2169",  # BUFx4_ASAP7_75t_R
-  "hold2170",  # BUFx4_ASAP7_75t_R
-  "hold2171",  # BUFx4_ASAP7_75t_R
-  "hold2172",  # BUFx4_ASAP7_75t_R
-  "hold2173",  # BUFx4_ASAP7_75t_R
-  "hold2174",  # BUFx4_ASAP7_75t_R
-  "hold2175",  # BUFx4_ASAP7_75t_R
-  "hold2176",  # BUFx4_ASAP7_75t_R
-  "hold2177",  # BUFx4_ASAP7_75t_R
-  "hold2178",  # BUFx4_ASAP7_75t_R
-  "hold2179",  # BUFx2_ASAP7_75t_R
-  "hold2180",  # BUFx2_ASAP7_75t_R
-  "hold2181",  # BUFx2_ASAP7_75t_R
-  "hold2182",  # BUFx2_ASAP7_75t_R
-  "hold2183",  # BUFx2_ASAP7_75t_R
-  "hold2184",  # BUFx2_ASAP7_75t_R
-  "hold2185",  # BUFx2_ASAP7_75t_R
-  "hold2186",  # BUFx2_ASAP7_75t_R
-  "hold2187",  # BUFx2_ASAP7_75t_R
-  "hold2188",  # BUFx2_ASAP7_75t_R
-  "hold2189",  # BUFx2_ASAP7_75t_R
-  "hold2190",  # BUFx2_ASAP7_75t_R
-  "hold2191",  # BUFx2_ASAP7_75t_R
-  "hold2192",  # BUFx2_ASAP7_75t_R
-  "hold2193",  # BUFx2_ASAP7_75t_R
-  "hold2194",  # BUFx2_ASAP7_75t_R
-  "hold2195",  # BUFx4_ASAP7_75t_R
-  "hold2196",  # BUFx4_ASAP7_75t_R
-  "hold2197",  # BUFx4_ASAP7_75t_R
-  "hold2198",  # BUFx4_ASAP7_75t_R
-  "hold2199",  # BUFx4_ASAP7_75t_R
-  "hold2200",  # BUFx4_ASAP7_75t_R
-  "hold2201",  # BUFx4_ASAP7_75t_R
-  "hold2202",  # BUFx4_ASAP7_75t_R
-  "hold2203",  # BUFx2_ASAP7_75t_R
-  "hold2204",  # BUFx2_ASAP7_75t_R
-  "hold2205",  # BUFx4_ASAP7_75t_R
-  "hold2206",  # BUFx4_ASAP7_75t_R
-  "hold2207",  # BUFx4_ASAP7_75t_R
-  "hold2208",  # BUFx4_ASAP7_75t_R
-  "hold2209",  # BUFx4_ASAP7_75t_R
-  "hold2210",  # BUFx4_ASAP7_75t_R
-  "hold2211",  # BUFx4_ASAP7_75t_R
-  "hold2212",  # BUFx4_ASAP7_75t_R
-  "hold2213",  # BUFx4_ASAP7_75t_R
-  "hold2214",  # BUFx4_ASAP7_75t_R
-  "hold2215",  # BUFx4_ASAP7_75t_R
-  "hold2235",  # BUFx2_ASAP7_75t_R
-  "hold2236",  # BUFx2_ASAP7_75t_R
-  "hold2237",  # BUFx2_ASAP7_75t_R
-  "hold2238",  # BUFx2_ASAP7_75t_R
-  "hold2239",  # BUFx2_ASAP7_75t_R
-  "hold2240",  # BUFx2_ASAP7_75t_R
-  "hold2241",  # BUFx2_ASAP7_75t_R
-  "hold2242",  # BUFx2_ASAP7_75t_R
-  "hold2243",  # BUFx4_ASAP7_75t_R
-  "hold2244",  # BUFx4_ASAP7_75t_R
-  "hold2245",  # BUFx2_ASAP7_75t_R
-  "hold2246",  # BUFx2_ASAP7_75t_R
-  "hold2247",  # BUFx2_ASAP7_75t_R
-  "hold2248",  # BUFx4_ASAP7_75t_R
-  "hold2249",  # BUFx4_ASAP7_75t_R
-  "hold2250",  # BUFx2_ASAP7_75t_R
-  "hold2251",  # BUFx2_ASAP7_75t_R
-  "hold2252",  # BUFx2_ASAP7_75t_R
-  "hold2253",  # BUFx4_ASAP7_75t_R
-  "hold2254",  # BUFx4_ASAP7_75t_R
-  "hold2255",  # BUFx4_ASAP7_75t_R
-  "hold2256",  # BUFx4_ASAP7_75t_R
-  "hold2257",  # BUFx4_ASAP7_75t_R
-  "hold2258",  # BUFx4_ASAP7_75t_R
-  "hold2259",  # BUFx4_ASAP7_75t_R
-  "hold2260",  # BUFx4_ASAP7_75t_R
-  "hold2261",  # BUFx4_ASAP7_75t_R
-  "hold2262",  # BUFx4_ASAP7_75t_R
-  "hold2263",  # BUFx4_ASAP7_75t_R
-  "hold2264",  # BUFx4_ASAP7_75t_R
-  "hold2265",  # BUFx4_ASAP7_75t_R
-  "hold2266",  # BUFx4_ASAP7_75t_R
-  "hold2267",  # BUFx4_ASAP7_75t_R
-  "hold2268",  # BUFx4_ASAP7_75t_R
-  "hold2269",  # BUFx4_ASAP7_75t_R
-  "hold2270",  # BUFx4_ASAP7_75t_R
-  "hold2271",  # BUFx4_ASAP7_75t_R
-  "hold2272",  # BUFx4_ASAP7_75t_R
-  "hold2273",  # BUFx4_ASAP7_75t_R
-  "hold2274",  # BUFx4_ASAP7_75t_R
-  "hold2275",  # BUFx4_ASAP7_75t_R
-  "hold2276",  # BUFx4_ASAP7_75t_R
-  "hold2277",  # BUFx4_ASAP7_75t_R
-  "hold2278",  # BUFx4_ASAP7_75t_R
-  "hold2279",  # BUFx4_ASAP7_75t_R
-  "hold2280",  # BUFx4_ASAP7_75t_R
-  "hold2281",  # BUFx4_ASAP7_75t_R
-  "hold2282",  # BUFx4_ASAP7_75t_R
-  "hold2283",  # BUFx4_ASAP7_75t_R
-  "hold2284",  # BUFx4_ASAP7_75t_R
-  "hold2285",  # BUFx4_ASAP7_75t_R
-  "hold2286",  # BUFx4_ASAP7_75t_R
-  "hold2287",  # BUFx4_ASAP7_75t_R
-  "hold2288",  # BUFx4_ASAP7_75t_R
-  "hold2289",  # BUFx4_ASAP7_75t_R
-  "hold2290",  # BUFx4_ASAP7_75t_R
-  "hold2291",  # BUFx4_ASAP7_75t_R
-  "hold2292",  # BUFx4_ASAP7_75t_R
-  "hold2293",  # BUFx4_ASAP7_75t_R
-  "hold2294",  # BUFx4_ASAP7_75t_R
-  "hold2295",  # BUFx4_ASAP7_75t_R
-  "hold2296",  # BUFx4_ASAP7_75t_R
-  "hold2297",  # BUFx4_ASAP7_75t_R
-  "hold2298",  # BUFx4_ASAP7_75t_R
-  "hold2299",  # BUFx4_ASAP7_75t_R
-  "hold2300",  # BUFx4_ASAP7_75t_R
-  "hold2301",  # BUFx4_ASAP7_75t_R
-  "hold2302",  # BUFx4_ASAP7_75t_R
-  "hold2303",  # BUFx4_ASAP7_75t_R
-  "hold2304",  # BUFx4_ASAP7_75t_R
-  "hold2305",  # BUFx4_ASAP7_75t_R
-  "hold2306",  # BUFx4_ASAP7_75t_R
-  "hold2307",  # BUFx4_ASAP7_75t_R
-  "hold2308",  # BUFx4_ASAP7_75t_R
-  "hold2309",  # BUFx4_ASAP7_75t_R
-  "hold2310",  # BUFx4_ASAP7_75t_R
-  "hold2311",  # BUFx4_ASAP7_75t_R
-  "hold2312",  # BUFx4_ASAP7_75t_R
-  "hold2313",  # BUFx4_ASAP7_75t_R
-  "hold2314",  # BUFx4_ASAP7_75t_R
-  "hold2315",  # BUFx4_ASAP7_75t_R
-  "hold2316",  # BUFx4_ASAP7_75t_R
-  "hold2317",  # BUFx4_ASAP7_75t_R
-  "hold2318",  # BUFx4_ASAP7_75t_R
-  "hold2319",  # BUFx4_ASAP7_75t_R
-  "hold2320",  # BUFx4_ASAP7_75t_R
-  "hold2321",  # BUFx4_ASAP7_75t_R
-  "hold2322",  # BUFx4_ASAP7_75t_R
-  "hold2323",  # BUFx4_ASAP7_75t_R
-  "hold2324",  # BUFx4_ASAP7_75t_R
-  "hold2325",  # BUFx4_ASAP7_75t_R
-  "hold2326",  # BUFx4_ASAP7_75t_R
-  "hold2327",  # BUFx4_ASAP7_75t_R
-  "hold2328",  # BUFx4_ASAP7_75t_R
-  "hold2329",  # BUFx4_ASAP7_75t_R
-  "hold2330",  # BUFx2_ASAP7_75t_R
-  "hold2331",  # BUFx2_ASAP7_75t_R
-  "hold2332",  # BUFx2_ASAP7_75t_R
-  "hold2333",  # BUFx2_ASAP7_75t_R
-  "hold2334",  # BUFx2_ASAP7_75t_R
-  "hold2335",  # BUFx2_ASAP7_75t_R
-  "hold2336",  # BUFx2_ASAP7_75t_R
-  "hold2337",  # BUFx2_ASAP7_75t_R
-  "hold2338",  # BUFx2_ASAP7_75t_R
-  "hold2339",  # BUFx2_ASAP7_75t_R
-  "hold2340",  # BUFx2_ASAP7_75t_R
-  "hold2341",  # BUFx2_ASAP7_75t_R
-  "hold2342",  # BUFx2_ASAP7_75t_R
-  "hold2343",  # BUFx2_ASAP7_75t_R
-  "hold2344",  # BUFx2_ASAP7_75t_R
-  "hold2345",  # BUFx2_ASAP7_75t_R
-  "hold2346",  # BUFx2_ASAP7_75t_R
-  "hold2347",  # BUFx2_ASAP7_75t_R
-  "hold2348",  # BUFx2_ASAP7_75t_R
-  "hold2349",  # BUFx2_ASAP7_75t_R
-  "hold2350",  # BUFx2_ASAP7_75t_R
-  "hold2351",  # BUFx2_ASAP7_75t_R
-  "hold2352",  # BUFx2_ASAP7_75t_R
-  "hold2353",  # BUFx2_ASAP7_75t_R
-  "hold2354",  # BUFx2_ASAP7_75t_R
-  "hold2355",  # BUFx2_ASAP7_75t_R
-  "hold2356",  # BUFx2_ASAP7_75t_R
-  "hold2357",  # BUFx2_ASAP7_75t_R
-  "hold2358",  # BUFx2_ASAP7_75t_R
-  "hold2359",  # BUFx2_ASAP7_75t_R
-  "hold2360",  # BUFx2_ASAP7_75t_R
-  "hold2361",  # BUFx2_ASAP7_75t_R
-  "hold2362",  # BUFx2_ASAP7_75t_R
-  "hold2363",  # BUFx2_ASAP7_75t_R
-  "hold2364",  # BUFx2_ASAP7_75t_R
-  "hold2365",  # BUFx2_ASAP7_75t_R
-  "hold2366",  # BUFx4_ASAP7_75t_R
-  "hold2367",  # BUFx4_ASAP7_75t_R
-  "hold2368",  # BUFx2_ASAP7_75t_R
-  "hold2369",  # BUFx4_ASAP7_75t_R
-  "hold2370",  # BUFx4_ASAP7_75t_R
-  "hold2371",  # BUFx2_ASAP7_75t_R
-  "hold2372",  # BUFx4_ASAP7_75t_R
-  "hold2373",  # BUFx2_ASAP7_75t_R
-  "hold2374",  # BUFx4_ASAP7_75t_R
-  "hold2375",  # BUFx2_ASAP7_75t_R
-  "hold2376",  # BUFx2_ASAP7_75t_R
-  "hold2377",  # BUFx2_ASAP7_75t_R
-  "hold2378",  # BUFx4_ASAP7_75t_R
-  "hold2379",  # BUFx4_ASAP7_75t_R
-  "hold2380",  # BUFx4_ASAP7_75t_R
-  "hold2381",  # BUFx2_ASAP7_75t_R
-  "hold2382",  # BUFx2_ASAP7_75t_R
-  "hold2383",  # BUFx4_ASAP7_75t_R
-  "hold2384",  # BUFx4_ASAP7_75t_R
-  "hold2385",  # BUFx4_ASAP7_75t_R
-  "hold2386",  # BUFx4_ASAP7_75t_R
-  "hold2387",  # BUFx4_ASAP7_75t_R
-  "hold2388",  # BUFx4_ASAP7_75t_R
   "hold2413",  # BUFx4_ASAP7_75t_R
   "hold2414",  # BUFx2_ASAP7_75t_R
   "hold2415",  # BUFx2_ASAP7_75t_R
@@ -795,100 +470,10 @@ except = [
   "hold2578",  # BUFx2_ASAP7_75t_R
   "hold2579",  # BUFx2_ASAP7_75t_R
   "hold2580",  # BUFx2_ASAP7_75t_R
-  "hold2599",  # BUFx4_ASAP7_75t_R
-  "hold2600",  # BUFx4_ASAP7_75t_R
-  "hold2601",  # BUFx4_ASAP7_75t_R
-  "hold2602",  # BUFx4_ASAP7_75t_R
-  "hold2603",  # BUFx4_ASAP7_75t_R
-  "hold2604",  # BUFx4_ASAP7_75t_R
-  "hold2605",  # BUFx4_ASAP7_75t_R
-  "hold2606",  # BUFx4_ASAP7_75t_R
-  "hold2607",  # BUFx4_ASAP7_75t_R
-  "hold2608",  # BUFx4_ASAP7_75t_R
-  "hold2609",  # BUFx4_ASAP7_75t_R
-  "hold2610",  # BUFx4_ASAP7_75t_R
-  "hold2611",  # BUFx4_ASAP7_75t_R
-  "hold2612",  # BUFx4_ASAP7_75t_R
-  "hold2613",  # BUFx4_ASAP7_75t_R
-  "hold2614",  # BUFx4_ASAP7_75t_R
-  "hold2615",  # BUFx4_ASAP7_75t_R
-  "hold2616",  # BUFx4_ASAP7_75t_R
-  "hold2617",  # BUFx4_ASAP7_75t_R
-  "hold2618",  # BUFx4_ASAP7_75t_R
-  "hold2619",  # BUFx4_ASAP7_75t_R
-  "hold2620",  # BUFx4_ASAP7_75t_R
-  "hold2621",  # BUFx4_ASAP7_75t_R
-  "hold2622",  # BUFx4_ASAP7_75t_R
-  "hold2623",  # BUFx4_ASAP7_75t_R
-  "hold2624",  # BUFx4_ASAP7_75t_R
-  "hold2625",  # BUFx4_ASAP7_75t_R
-  "hold2626",  # BUFx4_ASAP7_75t_R
-  "hold2627",  # BUFx4_ASAP7_75t_R
-  "hold2628",  # BUFx4_ASAP7_75t_R
-  "hold2629",  # BUFx4_ASAP7_75t_R
-  "hold2630",  # BUFx4_ASAP7_75t_R
-  "hold2631",  # BUFx4_ASAP7_75t_R
-  "hold2632",  # BUFx4_ASAP7_75t_R
-  "hold2633",  # BUFx4_ASAP7_75t_R
-  "hold2634",  # BUFx4_ASAP7_75t_R
-  "hold2635",  # BUFx4_ASAP7_75t_R
-  "hold2636",  # BUFx4_ASAP7_75t_R
-  "hold2637",  # BUFx4_ASAP7_75t_R
-  "hold2638",  # BUFx4_ASAP7_75t_R
-  "hold2639",  # BUFx4_ASAP7_75t_R
-  "hold2640",  # BUFx4_ASAP7_75t_R
-  "hold2641",  # BUFx4_ASAP7_75t_R
-  "hold2642",  # BUFx4_ASAP7_75t_R
-  "hold2643",  # BUFx4_ASAP7_75t_R
-  "hold2644",  # BUFx4_ASAP7_75t_R
-  "hold2645",  # BUFx4_ASAP7_75t_R
-  "hold2646",  # BUFx4_ASAP7_75t_R
-  "hold2647",  # BUFx4_ASAP7_75t_R
-  "hold2648",  # BUFx4_ASAP7_75t_R
-  "hold2649",  # BUFx4_ASAP7_75t_R
-  "hold2650",  # BUFx2_ASAP7_75t_R
-  "hold2651",  # BUFx2_ASAP7_75t_R
-  "hold2652",  # BUFx2_ASAP7_75t_R
-  "hold2653",  # BUFx2_ASAP7_75t_R
   "hold2654",  # BUFx2_ASAP7_75t_R
   "hold2655",  # BUFx2_ASAP7_75t_R
   "hold2656",  # BUFx2_ASAP7_75t_R
-  "hold2687",  # BUFx2_ASAP7_75t_R
-  "hold2688",  # BUFx2_ASAP7_75t_R
-  "hold2689",  # BUFx2_ASAP7_75t_R
-  "hold2692",  # BUFx2_ASAP7_75t_R
-  "hold2696",  # BUFx2_ASAP7_75t_R
-  "hold2697",  # BUFx2_ASAP7_75t_R
-  "hold2698",  # BUFx2_ASAP7_75t_R
-  "hold2701",  # BUFx2_ASAP7_75t_R
-  "hold2705",  # BUFx2_ASAP7_75t_R
-  "hold2706",  # BUFx2_ASAP7_75t_R
-  "hold2710",  # BUFx2_ASAP7_75t_R
-  "hold2715",  # BUFx2_ASAP7_75t_R
-  "hold2716",  # BUFx2_ASAP7_75t_R
-  "hold2718",  # BUFx2_ASAP7_75t_R
-  "hold2719",  # BUFx2_ASAP7_75t_R
-  "hold2720",  # BUFx2_ASAP7_75t_R
-  "hold2722",  # BUFx2_ASAP7_75t_R
-  "hold2723",  # BUFx2_ASAP7_75t_R
-  "hold2724",  # BUFx2_ASAP7_75t_R
-  "hold2725",  # BUFx2_ASAP7_75t_R
-  "hold2726",  # BUFx2_ASAP7_75t_R
-  "hold2727",  # BUFx2_ASAP7_75t_R
-  "hold2728",  # BUFx2_ASAP7_75t_R
-  "hold2729",  # BUFx2_ASAP7_75t_R
-  "hold2730",  # BUFx2_ASAP7_75t_R
-  "hold2731",  # BUFx2_ASAP7_75t_R
-  "hold2732",  # BUFx2_ASAP7_75t_R
-  "hold2733",  # BUFx2_ASAP7_75t_R
-  "hold2734",  # BUFx2_ASAP7_75t_R
-  "hold2735",  # BUFx2_ASAP7_75t_R
-  "hold2736",  # BUFx2_ASAP7_75t_R
-  "hold2737",  # BUFx2_ASAP7_75t_R
-  "hold2738",  # BUFx2_ASAP7_75t_R
-  "hold2739",  # BUFx2_ASAP7_75t_R
   "hold2740",  # BUFx2_ASAP7_75t_R
-  "hold2741",  # BUFx2_ASAP7_75t_R
   "hold2742",  # BUFx2_ASAP7_75t_R
   "hold2743",  # BUFx2_ASAP7_75t_R
   "hold2744",  # BUFx2_ASAP7_75t_R
@@ -990,9 +575,6 @@ except = [
   "hold2842",  # BUFx2_ASAP7_75t_R
   "hold2844",  # BUFx2_ASAP7_75t_R
   "hold2845",  # BUFx2_ASAP7_75t_R
-  "hold2846",  # BUFx2_ASAP7_75t_R
-  "hold2847",  # BUFx2_ASAP7_75t_R
-  "hold2848",  # BUFx2_ASAP7_75t_R
   "hold2849",  # BUFx2_ASAP7_75t_R
   "hold2850",  # BUFx2_ASAP7_75t_R
   "hold2851",  # BUFx2_ASAP7_75t_R
@@ -1013,13 +595,7 @@ except = [
   "hold2866",  # BUFx2_ASAP7_75t_R
   "hold2867",  # BUFx2_ASAP7_75t_R
   "hold2868",  # BUFx2_ASAP7_75t_R
-  "hold2869",  # BUFx2_ASAP7_75t_R
-  "hold2870",  # BUFx2_ASAP7_75t_R
-  "hold2871",  # BUFx2_ASAP7_75t_R
-  "hold2872",  # BUFx2_ASAP7_75t_R
   "hold2873",  # BUFx2_ASAP7_75t_R
-  "hold2874",  # BUFx2_ASAP7_75t_R
-  "hold2875",  # BUFx2_ASAP7_75t_R
   "hold2876",  # BUFx2_ASAP7_75t_R
   "hold2877",  # BUFx2_ASAP7_75t_R
   "hold2878",  # BUFx2_ASAP7_75t_R
@@ -1073,7 +649,6 @@ except = [
   "hold2927",  # BUFx2_ASAP7_75t_R
   "hold2928",  # BUFx2_ASAP7_75t_R
   "hold2929",  # BUFx2_ASAP7_75t_R
-  "hold2932",  # BUFx2_ASAP7_75t_R
   "hold2933",  # BUFx2_ASAP7_75t_R
   "hold2934",  # BUFx2_ASAP7_75t_R
   "hold2935",  # BUFx2_ASAP7_75t_R
@@ -1087,21 +662,10 @@ except = [
   "hold2943",  # BUFx2_ASAP7_75t_R
   "hold2944",  # BUFx2_ASAP7_75t_R
   "hold2945",  # BUFx2_ASAP7_75t_R
-  "hold2946",  # BUFx2_ASAP7_75t_R
   "hold2947",  # BUFx2_ASAP7_75t_R
   "hold2948",  # BUFx2_ASAP7_75t_R
-  "hold2949",  # BUFx2_ASAP7_75t_R
-  "hold2950",  # BUFx2_ASAP7_75t_R
   "hold2951",  # BUFx2_ASAP7_75t_R
-  "hold2952",  # BUFx2_ASAP7_75t_R
-  "hold2953",  # BUFx2_ASAP7_75t_R
-  "hold2954",  # BUFx2_ASAP7_75t_R
   "hold2955",  # BUFx2_ASAP7_75t_R
-  "hold2957",  # BUFx2_ASAP7_75t_R
-  "hold2958",  # BUFx2_ASAP7_75t_R
-  "hold2959",  # BUFx2_ASAP7_75t_R
-  "hold2960",  # BUFx2_ASAP7_75t_R
-  "hold2962",  # BUFx2_ASAP7_75t_R
   "hold2963",  # BUFx2_ASAP7_75t_R
   "hold2964",  # BUFx2_ASAP7_75t_R
   "hold2965",  # BUFx2_ASAP7_75t_R
