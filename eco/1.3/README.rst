@@ -53,7 +53,8 @@ with sign-off's timer.
       Every other one goes where the hold slack of the paths through it, less its delay and that of
       the buffers already taken out ahead of it on its chain, keeps the margin of its class in every
       mode. The delay is taken from the late arrivals, which bound it at both corners. A chain is a
-      port's (or a camera input's) where logic reaches its input from a data input of the level.
+      port's (or a camera input's) where logic reaches its input from a data input of the level,
+      and a crossing chain where its logic joins registers of different clocks in r1.
    c. Scan order. Each chain is cut into segments at its ports, lock-up latches and inverters and at
       buffers that repaired a long scan wire. A segment keeps its first and last flop, its clock and
       its length. Its place order is cut into windows of six flops, and every synchronizer stage is
@@ -110,7 +111,7 @@ run 020), and the gap between the level's own timing and flat timing for that cl
      - 23 ps: flat timing read the camera input ``cam7_fv`` into ``u_port7`` 23 ps below the top's
        reading through the partition's views (run 012). The same trunks clock every partition pin.
        The top's own ports are timed flat as at the top.
-   * - SRAM pins, register data, scan inputs
+   * - SRAM pins, register data, clock crossings, scan inputs
      - 8 ps
      - 2 ps
      - 6 ps inside the partition: flat timing reads hold inside a block 4 to 6 ps lower than the
@@ -127,11 +128,12 @@ keep 80 ps, the upper end of that range (``recover_bounds`` in the partition's s
 Rebuilt classes
 ---------------
 
-The hold stage rebuilds with hold cells the delay that a class still needs, where the measurement
-shows chains of buffers that fewer hold cells can replace: every class in the partition, and scan
-inputs, register data and SRAM pins at the top. At the top, the camera inputs, the other ports and
-the partition pins keep the buffers that they need. Their chains are up to 35 buffers long, and a
-trial that rebuilt them left camera inputs 356 ps short in shift at SS and r1 setup at 4.9 ps.
+The hold stage rebuilds with hold cells the delay that scan inputs, register data within one clock
+and SRAM pins still need. Camera inputs, other ports, partition pins and clock crossings keep the
+buffers that they need, because the paths that they sit on are timed again across the top's trunks
+and ports. The top's camera chains are up to 35 buffers long, and a trial that rebuilt them left
+camera inputs 356 ps short in shift at SS and r1 setup at 4.9 ps. Rebuilding the partition's
+receiver-core chains for the 80 ps bound cost 4 ps of r1 setup at sign-off (run 020).
 
 Estimate
 --------
