@@ -306,11 +306,27 @@ if {$vt_keep_port_cones} {
     }
   }
 }
+# A gate that drives a clock pin or a clock net is on the clock network, whatever its name.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [string toupper [[$load getMTerm] getName]] eq "CLK"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 set swap_candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {_ASAP7_75t_(L|SL)$} [$master getName]] || [$master isSequential] || [$inst isDoNotTouch]} continue
-  if {[dict exists $port_cones [$inst getName]]} continue
+  if {[dict exists $port_cones [$inst getName]] || [drives_clock $inst]} continue
   if {[regexp $vt_keep [$inst getName]] || [regexp {^hold[0-9]+$} [$inst getName]] || [regexp {^(ICG|DLL|DHL)} [$master getName]]} continue
   if {[regular_twin [$master getName]] eq "NULL"} continue
   set room 1e30

@@ -7,7 +7,7 @@ set scan_fixed_flops {\.stage\[[0-9]+\]\$}
 # THRESHOLD FLAVOURS
 set vt_headroom 60.0
 set vt_guard 30.0
-set vt_keep {^(clkbuf|clkload|clknet|u_rx_mux|u_clock_mux|u_hclk_mux|m_axis_aclk)}
+set vt_keep {^(clkbuf|clkload|clknet|clock_pin_buffer|u_rx_mux|u_clock_mux|u_hclk_mux|m_axis_aclk)}
 set vt_keep_port_cones 0
 
 # HOLD MARGINS
