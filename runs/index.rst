@@ -360,6 +360,29 @@ the stage that measures them has run.
      - 0
      - as run 017 (same DEFs)
      - as run 017
+   * - 019
+     - 08e5fa8
+     - both 1.2 levels
+     - measurement of hold-repair cells, power by group and threshold flavours on sign-off's outputs
+     - as run 018
+     -
+     - as run 018
+     -
+     -
+     - 160.7 (port), 883.1 (top) of hold buffers
+     - 1,875 (port), 11,076 (top) hold buffers
+   * - 020
+     - ea81741
+     - both 1.3 levels
+     - recovery ECOs on the routed 1.2 layouts; partition signed off but for its power goal, top
+       slack checked, own checks and switching test on the 1.3 layouts
+     - +156.3 / +396.1 (port), +36.7 / +252.7 (top)
+     - 0 / 0
+     - +8.0 (port), +0.95 (top)
+     - 0
+     - 0
+     - 4,463.0 (port) cell area
+     - port 577 added, 1,102 removed; top 705 added, 8,169 removed
 
 Rows marked "402be2d + flow" ran on that commit with the clock tree, routing and
 final stages added to the flow. Cells count neither taps nor fillers.
@@ -396,3 +419,7 @@ Records:
   trials' equivalence failure, the trials and the new tests.
 - ``018-release-1.2.rst``: the clean ``make signoff`` of release 1.2, the layouts' hashes and the
   figures.
+- ``019-measure-1-2.rst``: the hold-repair cells, power by group and threshold flavours of both 1.2
+  levels, and their causes.
+- ``020-eco-1.3.rst``: the release 1.3 recovery ECOs, their trials, the extraction and timer
+  correlation, the sign-off of the 1.3 levels and the savings that need RTL.

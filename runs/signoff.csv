@@ -29,6 +29,21 @@ lsched_port_1_2,setup_slack_ns,0.15568
 lsched_port_1_2,synth_cells,24174
 lsched_port_1_2,timed_endpoints,38892
 lsched_port_1_2,wire_length_um,148558
+lsched_port_1_3,bench_line_cycles,960
+lsched_port_1_3,bench_line_gap,0
+lsched_port_1_3,cell_area_um2,4463
+lsched_port_1_3,core_area_um2,9429.98
+lsched_port_1_3,die_area_um2,9922.2
+lsched_port_1_3,excepted_endpoints,648
+lsched_port_1_3,exceptions,12
+lsched_port_1_3,hold_slack_ns,0.00797
+lsched_port_1_3,max_delays_ns,2.193
+lsched_port_1_3,period_ns,0.943
+lsched_port_1_3,power_mw,8.66162
+lsched_port_1_3,setup_slack_ns,0.156252
+lsched_port_1_3,synth_cells,24174
+lsched_port_1_3,timed_endpoints,38892
+lsched_port_1_3,wire_length_um,148472
 lsched_top,bench_line_cycles,960
 lsched_top,bench_line_gap,0
 lsched_top,cell_area_um2,5859.47
