@@ -234,8 +234,40 @@ The clock check passed but read clk_core at 421.6 ps of insertion and 94.0 ps of
 383.0 ps and 69.9 ps in 1.2. The recovery stage had swapped the eight history SRAMs' clock pin
 buffers (``clock_pin_buffer_*``) to regular Vt: their names were not on the stage's list of clock
 cells, and they have setup slack of their own. The stage now keeps every gate that drives a clock
-pin or net (49da197). The partition's layout does not change with it (same DEF hash); the top was
-built again, and its sign-off and own checks are to be repeated on that layout. The SLVT share of
+pin or net (49da197). The partition's layout does not change with it (same DEF hash). The top was
+built again: 304 gates swapped, the same 8,169 buffers removed, 705 hold cells added, and the
+router's check read hold +2.18 ps at FF in r1 and +0.32 ps in shift. On that top ``make
+checks-1-3`` passed again, every check, with clk_core at 399.1 ps of insertion and 73.2 ps of skew
+at SS (64.8 ps at FF), rx_clk at 185.0 ps and 13.6 ps, SLVT at 6.62%, and flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - r1
+     - +33.5
+     - +14.3
+     - +296.6
+     - +2.2
+   * - r2
+     - +252.6
+     - +14.3
+     - +399.1
+     - +2.2
+   * - shift
+     - +729.7
+     - +14.3
+     - +825.7
+     - +0.7
+
+clk_core still reaches the history SRAMs 16 ps later than in 1.2 with no clock cell changed; we did
+not find the cause, and the coupling of rerouted nets beside held clock wires is the likely one, as
+in the partition. ``make switch-test-1-3`` passed on these netlists too (1,072 s, twelve switches,
+471.5 ps). The SLVT share of
 the top is 6.61% (1.2: 5.81%), since it lost 8,169 RVT buffers, and that of the partition 1.04%.
 
 Every chain keeps its ends, length, sense, lock-up latches and flops; 1,217 of the partition's
@@ -274,8 +306,8 @@ and a new synthesis, so it is left to a later release.
 Open
 ----
 
-- The top of 1.3 is rebuilt after the clock fix of 49da197. Its whole sign-off, the own checks and
-  the switching test on it were started at the end of this run and have no result here.
+- The top's whole sign-off on the layout of 49da197 was started at the end of this run and has no
+  result here.
 - The partition's power goal is missed (above), and listed in ``tb/pending``.
 - The top's hold at sign-off is +0.95 ps and flat shift hold at FF +0.7 ps, on the history SRAMs'
   write data and the partitions' crossings. The margins keep 2 ps at the top, of which routing the
