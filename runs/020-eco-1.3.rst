@@ -306,8 +306,12 @@ and a new synthesis, so it is left to a later release.
 Open
 ----
 
-- The top's whole sign-off on the layout of 49da197 was started at the end of this run and has no
-  result here.
+- The top's whole sign-off on the layout of 49da197 (``--record``) fails ``electrical``: one pin,
+  ``rebuffer10005/Y``, reaches 0.3245 ns of slew at SS in every mode against 0.32 ns. The recovery
+  swapped that BUFx3 from super-low to regular Vt on its setup slack alone; the swap does not look at
+  slew. The row ``lsched_top_1_3:electrical:slew/*`` in ``tb/pending`` lists it. The fix is to take
+  back a swap whose output slew comes within 10% of the limit, and to build and sign off the top
+  again. Every other check that had ended when this record was written passed.
 - The partition's power goal is missed (above), and listed in ``tb/pending``.
 - The top's hold at sign-off is +0.95 ps and flat shift hold at FF +0.7 ps, on the history SRAMs'
   write data and the partitions' crossings. The margins keep 2 ps at the top, of which routing the
@@ -318,5 +322,5 @@ Open
 - The scan order gains little hold: the hops clocked later sum to 7% less at the partition and 10%
   less at the top, and the chains' wire is 5 to 6% shorter. The measurement had found the scan hops
   within 10 ps of skew (run 019).
-- No clean release run, no CI time on an idle machine, and no hand-off of 1.3 views were made in
-  this run.
+- No clean release run and no CI time on an idle machine were made in this run. ``make handoff``
+  wrote the 1.3 views of both levels (14 each) beside the earlier ones, from the layouts of 49da197.
