@@ -311,7 +311,12 @@ Open
   swapped that BUFx3 from super-low to regular Vt on its setup slack alone; the swap does not look at
   slew. The row ``lsched_top_1_3:electrical:slew/*`` in ``tb/pending`` lists it. The fix is to take
   back a swap whose output slew comes within 10% of the limit, and to build and sign off the top
-  again. Every other check that had ended when this record was written passed.
+  again. ``goals`` passed 12 of 12: power, cell area, counts and the setup of r1 and r2 at SS.
+  ``levels`` failed: the partition's GDS was streamed again after the partition's sign-off, when the
+  top's build rehashed its stages (same DEF hash, new write times), so no run of the partition's own
+  judged that GDS. Its row in ``tb/pending`` stands until the partition is signed off again ahead of
+  the top. Every other check that had ended when this record was written passed; ``faults`` and the
+  record had not ended.
 - The partition's power goal is missed (above), and listed in ``tb/pending``.
 - The top's hold at sign-off is +0.95 ps and flat shift hold at FF +0.7 ps, on the history SRAMs'
   write data and the partitions' crossings. The margins keep 2 ps at the top, of which routing the
