@@ -74,6 +74,21 @@ lsched_top_1_2,setup_slack_ns,0.026692
 lsched_top_1_2,synth_cells,24489
 lsched_top_1_2,timed_endpoints,49376
 lsched_top_1_2,wire_length_um,762123
+lsched_top_1_3,bench_line_cycles,960
+lsched_top_1_3,bench_line_gap,0
+lsched_top_1_3,cell_area_um2,5310.3
+lsched_top_1_3,core_area_um2,215164
+lsched_top_1_3,die_area_um2,217194
+lsched_top_1_3,excepted_endpoints,512
+lsched_top_1_3,exceptions,14
+lsched_top_1_3,hold_slack_ns,0.002195
+lsched_top_1_3,max_delays_ns,2.193
+lsched_top_1_3,period_ns,0.943
+lsched_top_1_3,power_mw,85.4326
+lsched_top_1_3,setup_slack_ns,0.036684
+lsched_top_1_3,synth_cells,24489
+lsched_top_1_3,timed_endpoints,49376
+lsched_top_1_3,wire_length_um,755202
 lsched_top_eco,bench_line_cycles,960
 lsched_top_eco,bench_line_gap,0
 lsched_top_eco,cell_area_um2,5913.76
