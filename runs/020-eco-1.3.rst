@@ -323,8 +323,8 @@ Open
   5,310.3 um2, setup r1 +36.7 ps and r2 +252.7 ps, hold +2.2 ps, mutants 29 and 16, coverage
   99.5% and 99.1%, IR drop 1.79%.
 - The partition's power goal is missed (above), and listed in ``tb/pending``.
-- The top's hold at sign-off is +0.95 ps and flat shift hold at FF +0.7 ps, on the history SRAMs'
-  write data and the partitions' crossings. The margins keep 2 ps at the top, of which routing the
+- The top's hold at sign-off is +2.2 ps (+0.95 ps on the top of ea81741) and flat shift hold at FF
+  +0.7 ps, on the history SRAMs' write data and the partitions' crossings. The margins keep 2 ps at the top, of which routing the
   new cells took about 1 ps.
 - 356 of the partition's and 477 of the top's new hold cells only move scan loads off late flops.
   They are chosen by a floor in the router's terms, which reads r2 up to 22 ps under sign-off at the

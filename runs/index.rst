@@ -372,17 +372,17 @@ the stage that measures them has run.
      - 160.7 (port), 883.1 (top) of hold buffers
      - 1,875 (port), 11,076 (top) hold buffers
    * - 020
-     - ea81741
+     - ea81741 (port), 49da197 (top)
      - both 1.3 levels
-     - recovery ECOs on the routed 1.2 layouts; partition signed off but for its power goal, top
-       slack checked, own checks and switching test on the 1.3 layouts
+     - recovery ECOs on the routed 1.2 layouts; whole sign-off of both: partition fails its power
+       goal, top fails electrical (one slew) and levels; own checks and switching test pass
      - +156.3 / +396.1 (port), +36.7 / +252.7 (top)
      - 0 / 0
-     - +8.0 (port), +0.95 (top)
+     - +8.0 (port), +2.2 (top)
      - 0
      - 0
-     - 4,463.0 (port) cell area
-     - port 577 added, 1,102 removed; top 705 added, 8,169 removed
+     - 4,463.0 (port), 5,310.3 (top) cell area
+     - port 577 added, 1,102 removed; top 599 added, 8,169 removed
 
 Rows marked "402be2d + flow" ran on that commit with the clock tree, routing and
 final stages added to the flow. Cells count neither taps nor fillers.
