@@ -62,6 +62,8 @@ $(ECO_TOP)/6_final.odb: $(ECO_TOP)/eco.key
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(PORT)/6_final.gds flow/stream_gds.py
 	$(call stream,$(ECO_TOP),$(TOP_MACRO_LEFS),$(PORT)/6_final.gds,fakeram7_256x256 fakeram7_64x256 fakeram_256x128)
 
+$(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.def: $(ECO_TOP)/6_final.odb ;
+
 clean-lsched_top_eco:
 	rm -rf $(ECO) $(ECO_TOP)
 
