@@ -287,6 +287,7 @@ pictures: $(PORT)/6_final.odb $(TOP)/6_final.odb
 include scripts/eco.mk
 include scripts/eco12.mk
 include scripts/eco13.mk
+include scripts/eco14.mk
 include scripts/measure.mk
 include scripts/checks.mk
 include scripts/handoff.mk
