@@ -203,10 +203,10 @@ count of each synthesis in the run table, and sign-off checks by name.
      - Release 1.2. A receiver setting reached the receiver before its AHB write had ended, so a
        frame whose frame valid rose in the last 10 to 26 ns of the write took the new value
        (``known_black_window``). Holding the copy until the acknowledge has gone out moves the
-       uncertain window before the end of the write instead.
+       uncertain window after the end of the write instead.
      - serious
      - The write is acknowledged at once and the copy is launched 20 clk_core cycles later. The
-       note states the window (28 ns before the end of the data phase to its end, 36 ns with a
+       note states the window (from the end of the data phase to 28 ns after it, 36 ns with a
        clock switch in the hold), and the plan derives
        it from the synchronizers and clocks in r1 and r2.
      - ``window`` (each receiver setting, write ends swept in steps under an rx_clk cycle across

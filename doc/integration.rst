@@ -362,11 +362,12 @@ After release:
 
 - the top writes the default settings into the context SRAM for 64 clk_core cycles, and camera
   register accesses wait for it;
-- AHB transfers whose address phase falls in the first two hclk cycles after ``hresetn`` rises
-  are ignored (OKAY, read data 0), and one in the first two hclk cycles after ``core_rst_n`` rises
-  can still end with ERROR;
-- a port ignores lines whose line valid rises in the first two rx_clk cycles after ``rx_rst_n``
-  rises, and every line until the next rising edge of frame valid.
+- an AHB transfer whose address phase is sampled at the first or second rising edge of hclk after
+  ``hresetn`` rises is ignored (OKAY, read data 0), and one in the first two hclk cycles after
+  ``core_rst_n`` rises can still end with ERROR;
+- a port ignores a frame whose frame valid, or a line whose line valid, is first sampled high at
+  the first or second rising edge of rx_clk after ``rx_rst_n`` rises, and every line until the next
+  rising edge of frame valid after that.
 
 ``test_mode`` holds every reset inactive so that the chains shift.
 
@@ -383,9 +384,10 @@ source samples it through its own synchronizer:
    its ICG starts clk_core with a whole pulse.
 3. ``STATUS.CLK_B`` follows through a synchronizer on clk_core.
 
-The handover takes about 6.6 ns plus the old gate's low phase. Every clk_core high and low phase is
-at least half a clk_a period (471.5 ps), and no line is lost. The core needs no reset or drain, and
-clk_core keeps running through a core reset.
+The handover takes about 6.6 ns plus the old gate's low phase. Once both sources have run for about
+7 ns after power-on, every clk_core high and low phase is at least half a clk_a period (471.5 ps),
+and no line is lost. The core needs no reset or drain, and clk_core keeps running through a core
+reset.
 
 On the stream, ``m_axis_aclk`` stops low for a few source cycles and then runs at the new period.
 No beat changes while it is stopped, and a beat that is valid stays valid with its data until it
@@ -636,8 +638,8 @@ What changes:
      - the copy reached the receiver before the AHB write ended, so a frame whose frame valid rose
        in the last 10 to 26 ns of the write took the new value
      - the write is acknowledged when the port takes it and the copy follows 20 clk_core cycles
-       later; the interface note gives the window (28 ns before the end of the data phase to its
-       end)
+       later; the interface note gives the window (from the end of the data phase to 28 ns after
+       it)
    * - wait states of a receiver write
      - until the receiver had answered
      - as for any other port write

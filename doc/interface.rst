@@ -85,7 +85,7 @@ Top-level ports
      - out
      - 1
      - ``hclk``
-     - high while any enabled interrupt status bit is set
+     - high while any enabled interrupt status bit is set, except during an AHB reset
    * - ``clk_a``, ``clk_b``
      - in
      - 1
@@ -195,6 +195,12 @@ no path runs from an input to an output inside the partition.
      - ``scan_clk``
      - chain 0 on the receiver side, chain 1 on the core side
 
+The port takes an access in every cycle in which ``cfg_req`` is high, so
+``cfg_req`` is high for one cycle per access. The next access may come from the
+cycle of ``cfg_ack`` on. After a write of n = 0 to 3 it may come from the 20th
+cycle after that write's ``cfg_req``, and the port ignores one that comes
+earlier.
+
 The partition takes the parameter ``HIST_BINS`` (48 to 96). The top
 instantiates it as ``u_port0`` to ``u_port7`` without overriding it.
 
@@ -203,17 +209,21 @@ Camera input
 
 A frame starts when ``cam_fv`` rises and ends when it falls. A line is the run of
 cycles in which ``cam_fv`` and ``cam_lv`` are both high, and it must be exactly
-480 cycles (1,920 pixels). Lines are numbered from 0 within their frame, and
-frames are numbered modulo 16 from the first frame after reset.
+480 cycles (1,920 pixels). Frame valid and line valid may be low for a single
+rx_clk cycle between frames and between lines. Lines are numbered from 0 within
+their frame, and frames are numbered modulo 16 from the first frame after reset.
 
-- A line that is shorter or longer than 480 cycles is dropped and counted in
+- A line longer than 480 cycles is cut after 480 cycles at the input, and the
+  rest is ignored. A line that is shorter, or was cut, is dropped and counted in
   ``DROPS.BAD``.
 - Line valid outside frame valid is ignored.
 - After any reset that reaches the receiver, and while ``CTRL.ENABLE`` is 0,
-  lines are ignored until the next rising edge of frame valid.
+  lines are ignored until the next rising edge of frame valid. A frame that the
+  port ignores takes no frame number, swaps no histogram bank, and raises no
+  ``cfg_event[0]`` and no flush.
 - Settings of the receiver (``CTRL``, ``BLACK_0``, ``BLACK_1``, ``DEFECT``) are
   taken by a frame when frame valid rises, within the window given under requests
-  that meet on one resource (changed in 1.2).
+  that meet on one resource.
 
 Pixel path
 ^^^^^^^^^^
@@ -237,23 +247,21 @@ column parity.
    ``(s[j-4] - 8 s[j-2] + 16 s[j-1] + 46 s[j] + 16 s[j+1] - 8 s[j+2] + s[j+4] + 32) >> 6``
    with an arithmetic shift, clamped to 0 to 4095. Samples beyond the ends
    are mirrored about the edge sample: s[-i] = s[i] and s[959 + i] = s[959 - i].
-   Its input is the output of step 2. A line longer than 480 cycles is cut
-   after 480 cycles, which are filtered as a full line, and the rest is
-   ignored. A shorter line of n cycles (a dropped line) is filtered in the
-   same way with its own last sample: there are m = 2n same-colour samples of
-   each parity, and s[m - 1 + i] = s[m - 1 - i]. From three cycles up, every
-   mirrored tap lies in the line. The taps of a line of one or two cycles
-   reach past both of its ends, so such a line is not filtered: its pixels are
-   the output of step 2, as with ``CTRL.FILTER_BYPASS`` set (new in 1.2).
+   Its input is the output of step 2. A shorter line of n cycles (a dropped
+   line) is filtered in the same way with its own last sample: there are
+   m = 2n same-colour samples of each parity, and s[m - 1 + i] = s[m - 1 - i].
+   From three cycles up, every mirrored tap lies in the line. The taps of a line
+   of one or two cycles reach past both of its ends, so such a line is not
+   filtered: its pixels are the output of step 2, as with
+   ``CTRL.FILTER_BYPASS`` set.
 4. Histogram: each pixel v that leaves step 3 adds 1 to bin
    ``(v * HIST_BINS) >> 12`` of the counting bank. Bins are 22 bits and stop at
    their maximum. When frame valid falls, the counting bank becomes readable,
    the other bank is cleared and counts the next frame, and ``cfg_event[0]``
-   pulses. A dropped line still counts, every pixel of it, whether it is
-   dropped for its length or for a full line buffer (new in 1.2; earlier
-   releases leave out the pixels of lines of one and two cycles). A receiver
-   reset clears the counting bank, and with it the pixels of a line that it
-   cuts.
+   pulses. A line that frame valid cuts counts in the bank of its own frame. A
+   dropped line still counts, every pixel of it, whether it is dropped for its
+   length or for a full line buffer. A receiver reset clears the counting bank,
+   and with it the pixels of a line that it cuts.
 5. The filtered pixels go through the port FIFO to the line buffer.
 
 Line buffer, request and link
@@ -279,8 +287,17 @@ in bits [12i+11:12i] of word w (w = 0 to 191). Bits [127:120] are sideband:
 The buffer is a ring of 256 words. The writer never writes a word that holds an
 unsent word of a complete line: when it would, the incoming line is dropped
 (``DROPS.FULL``, ``cfg_event[1]``), and the line waiting or being sent stays
-whole. A line that is dropped for any reason sets the lost flag of the next
-request.
+whole. A line of bad length that meets a full ring is counted once, in
+``DROPS.FULL``. A line that is dropped for any reason sets the lost flag of the
+next request.
+
+A line is complete in the line buffer, or dropped, and a fall of frame valid
+takes effect (bank swap, ``cfg_event[0]``, the ``STOP.CYCLES`` count) at most 13
+rx_clk cycles after the last pixel or the fall at the pins. A receiver reset
+that begins within that time may cut the line, and may cancel the frame end or
+only its ``STOP.CYCLES`` count. A flush that falls due within that time may come
+before or after the line's drop, so its lost flag may or may not count that
+drop.
 
 Request. When a line is complete in the buffer and no earlier line of the port
 is still waiting or being sent, ``req_valid`` rises with:
@@ -300,8 +317,14 @@ port's pin. A grant while ``req_valid`` is low has no effect.
 
 End of frame. When frame valid has fallen and no line of the next frame has
 completed within ``STOP.CYCLES`` clk_core cycles, the port raises a request
-with ``req_line`` = 2047 (a flush). A flush sends no link words. ``STOP.CYCLES``
-= 0 disables flushes.
+with ``req_line`` = 2047 (a flush). A flush sends no link words. It carries the
+frame number of the frame that ended, and as ``req_stamp`` the time base of the
+cycle in which it fell due. If the next frame ends first with no line
+completed, the flush falls due at that frame end. A write of ``STOP.CYCLES``
+applies to a count already running, so the flush falls due when the count
+reaches the new value, or at once if the count has passed it. A write of 0
+therefore makes a running count's flush due at once, and frames that end after
+it get no flush.
 
 Link. After the grant the port sends the line's 192 words in order. It may
 send one word (``lnk_valid`` high for one cycle, ``lnk_data`` the word) in each
@@ -317,13 +340,17 @@ Top line scheduling
 - Each port request has the deadline ``req_stamp + DEADLINE[k]`` (24 bits,
   wrapping). The scheduler grants the request whose deadline is earliest, read
   as the signed 24-bit difference from the time base; among equal deadlines the
-  lower camera number wins.
+  lower camera number wins. A request takes part in decisions from the sixth
+  cycle after ``req_valid`` rises at ports 0, 1, 6 and 7, and from the fifth at
+  ports 2 to 5, so a near port's request can be decided alone one cycle before
+  an equal one of a far port that rose in the same cycle.
 - The next grant is decided when the last word of the current line has entered
-  the receive FIFO (a flush counts as done when it is granted). ``CTRL.RUN`` = 0
-  stops new grants.
+  the receive FIFO (a flush counts as done when it is granted). A write of 0 to
+  ``CTRL.RUN`` stops decisions before its data phase ends, and passes already
+  decided are still output.
 - A request whose line is granted is not granted again while its ``req_valid``
   is still seen high.
-- Late grants (new in 1.1). The slack of a grant is ``req_stamp + DEADLINE[k]``
+- Late grants. The slack of a grant is ``req_stamp + DEADLINE[k]``
   less the time base, read as a signed 24-bit number, with the time base and
   ``DEADLINE[k]`` as they stand seven clk_core cycles before ``grant`` is high
   at port k's pin. This is the slack that the earliest-deadline order compared.
@@ -346,9 +373,12 @@ L of frame F outputs one row of 1,920 pixels, 960 beats, or nothing:
   frame, or L = 0 in frame last_frame + 1 (mod 16). Otherwise the history is
   dropped (``LOST`` counts it) and the pass outputs nothing.
 - With continuous history and L > 0, the pass outputs row L - 1. With L = 0 it
-  outputs the last row of the previous frame. A flush outputs the last row of
-  the frame that has ended. The first pass after reset, after a dropped history
-  and after a flush outputs nothing.
+  outputs the last row of the previous frame. A flush outputs the newest line
+  of the history, which is normally the last row of the frame that has ended,
+  whatever frame the flush carries. It outputs nothing if a flush has already
+  output that line, if the history holds no line, or if the flush shows the lost
+  flag. The first pass after reset, after a dropped history and after a flush
+  outputs nothing.
 - Window rows: above is row r - 1 when it is in the history of the same frame,
   else row r + 1; below is row r + 1 (the line of this pass) when it belongs to
   the same frame, else row r - 1. A row with neither neighbour uses itself for
@@ -379,7 +409,9 @@ stays unchanged.
 
 While lines are waiting and ``tready`` is high, the first beats of two
 consecutive rows are at most 972 clk_core cycles apart, and a row's first beat
-follows the previous row's last beat by at most 12 cycles.
+follows the previous row's last beat by at most 12 cycles. Each line pass that
+outputs nothing between the two rows adds up to 972 cycles to both bounds, and a
+flush that outputs nothing adds none.
 
 Clock switch
 ------------
@@ -387,9 +419,9 @@ Clock switch
 ``clk_sel`` is synchronized in each source's domain, and must stay unchanged
 for at least 20 ns after each change. A switch stops the old
 source with clk_core low and then starts the new one, so every clk_core high
-and low phase is at least half a clk_a period (471.5 ps). clk_core runs through a
-core reset. ``STATUS.CLK_B`` gives the source in use. No line is lost at a
-switch.
+and low phase is at least half a clk_a period (471.5 ps) once both sources have
+run for about 7 ns after power-on. clk_core runs through a core reset.
+``STATUS.CLK_B`` gives the source in use. No line is lost at a switch.
 
 Resets
 ------
@@ -421,16 +453,17 @@ Resets
 
 After ``core_rst_n`` rises the top writes the default settings into the
 context SRAM (64 cycles), and accesses to camera registers wait for it.
-Transfers whose address phase falls in the first two ``hclk`` cycles after
-``hresetn`` rises are ignored (OKAY response, read data 0). The AHB side sees
-the core reset through a two-stage synchronizer, so a transfer in the first two
-``hclk`` cycles after ``core_rst_n`` rises can still end with ERROR. Lines whose line
-valid rises in the first two ``rx_clk`` cycles after ``rx_rst_n`` rises are
-ignored, as are all lines until the next rising edge of frame valid.
+A transfer whose address phase is sampled at the first or second rising edge of
+hclk after ``hresetn`` rises is ignored (OKAY response, read data 0). The AHB
+side sees the core reset through a two-stage synchronizer, so a transfer in the
+first two ``hclk`` cycles after ``core_rst_n`` rises can still end with ERROR. A
+frame whose frame valid, or a line whose line valid, is first sampled high at
+the first or second rising edge of rx_clk after ``rx_rst_n`` rises is ignored,
+as are all lines until the next rising edge of frame valid after that.
 
-A receiver setting whose copy to the receiver is still pending (new in 1.2) is
-lost with ``core_rst_n``, which returns every setting to its reset value on both
-sides. ``rx_rst_n<k>`` and ``hresetn`` leave a pending copy alone: it reaches the
+A receiver setting whose copy to the receiver is still pending is lost with
+``core_rst_n``, which returns every setting to its reset value on both sides.
+``rx_rst_n<k>`` and ``hresetn`` leave a pending copy alone: it reaches the
 receiver as if no reset had come, and frames take it by the rule under requests
 that meet on one resource.
 
@@ -438,16 +471,17 @@ AHB-Lite registers
 ------------------
 
 Only word accesses (``hsize`` = 2) are accepted; another size gets an ERROR
-response. Addresses that are not listed read 0 and ignore writes. Every access
-to a register takes wait states while it crosses into clk_core and back.
+response. Addresses that are not listed, and bits outside the listed fields,
+read 0 and ignore writes. Every access to a register takes wait states while it
+crosses into clk_core and back.
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0, and follows it one
 clk_core cycle and two to three hclk cycles later. A write of 1 clears a bit of
 ``IRQ_STATUS``, and an event in the cycle in which the clearing write takes
-effect leaves the bit set. For LATE the event is the cycle before the bit reads
-1. Bits [23:17] of ``IRQ_STATUS`` and ``IRQ_ENABLE`` read 0 and ignore writes. A
-core reset clears both registers, the LATE bits and their enables included,
-and ``hresetn`` leaves them unchanged. Software written for 1.0 that sets every
-bit of ``IRQ_ENABLE`` now enables LATE too.
+effect leaves the bit set. For LATE the event is the cycle before the bit
+reads 1. A core reset clears both registers, the LATE bits and their enables
+included, and ``hresetn`` leaves them unchanged. ``irq`` falls two to three
+hclk cycles after ``hresetn`` falls, and follows the bits again three to four
+hclk cycles after ``hresetn`` rises.
 
 Global registers:
 
@@ -464,8 +498,7 @@ Global registers:
      - RO
      - 0x4C530102
      - [31:16] block identity, 0x4C53; [15:8] major and [7:0] minor version of
-       the release as binary counts (1.2; releases 1.0 and 1.1 read 0x4C530100
-       and 0x4C530101)
+       the release as binary counts
    * - 0x0004
      - CTRL
      - RW
@@ -483,7 +516,6 @@ Global registers:
      - [7:0] FRAME: port k's histogram became readable; [15:8] DROP: port k
        dropped a line; [16] LINK: a link word's sideband did not match its pass;
        [31:24] LATE: a line or flush of camera k was granted with negative slack
-       (new in 1.1)
    * - 0x0010
      - IRQ_ENABLE
      - RW
@@ -583,8 +615,8 @@ Port k registers, at 0x1000 + 0x400 k + 4 n, reach the port as ``cfg_addr`` = n:
      - STATUS
      - RO
      -
-     - [3:0] frame number of the last line, [14:4] its line number, [16] a
-       line is waiting or being sent
+     - [3:0] frame number of the last line completed in the line buffer, [14:4]
+       its line number, [16] a line is waiting or being sent
    * - 0x06
      - DROPS
      - RO
@@ -611,12 +643,12 @@ Requests that meet on one resource
   frame; one that ends later applies to the next frame. Either order is
   allowed to the software, which can only rely on a write made while the camera
   is between frames.
-- Receiver settings (new in 1.2): a write of ``CTRL``, ``BLACK_0``, ``BLACK_1``
+- Receiver settings: a write of ``CTRL``, ``BLACK_0``, ``BLACK_1``
   or ``DEFECT`` is acknowledged as soon as the port takes it, and its copy
   reaches the receiver later. A write whose data phase ends at least 28 ns
   before frame valid rises at the port's pins applies to that frame. One whose
   data phase ends at or after the rise applies to the next frame. A frame whose
-  frame valid rises less than 28 ns before the end of the data phase takes
+  frame valid rises less than 28 ns after the end of the data phase takes
   either the whole old or the whole new value of that register, never a mix of
   their bits. The times hold in r1 and r2. A switch of clk_core in the 20
   clk_core cycles after the port takes the write can move the first time to

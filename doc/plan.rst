@@ -61,7 +61,7 @@ and 1,280 lines the line period is 13.02 us, so a line arrives as a 3.2 us burst
    * - link sender
      - clk_core
      - reads the granted line ahead into its output registers and sends one word a cycle while
-       ready
+       ready, less a cycle for each word that the writer writes meanwhile
    * - configuration
      - clk_core
      - the port registers; receiver settings cross to rx_clk, and a frame takes them when frame
@@ -78,38 +78,34 @@ here are the two history lines of each camera.
 synthesis, to the value that brings the port nearest 24,000 cells. Nothing else is added or removed
 to reach a size.
 
-Short lines in the histogram (new in 1.2)
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Short lines in the histogram
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The filter's window holds the slot at its centre, two slots before it and two after it. At a line
 end the missing slots are built from pixel pairs of the slots on the other side, which reach two
 slots into the line, so a line of three slots or more is filtered with the mirror that the
 interface note gives, whatever its length. A line of one or two slots has no such slots, and the
-window then takes data from outside the line. Releases 1.0 and 1.1 kept the pixels of such lines
-out of the histogram, against the note.
+window then takes data from outside the line.
 
-From 1.2 the histogram takes every slot. ``port_filter`` marks a slot of a line of one or two slots
-(``out_short``, from the same look-ahead that found such lines before), and offers the histogram its
+The histogram takes every slot. ``port_filter`` marks a slot of a line of one or two slots
+(``out_short``, from the look-ahead that finds such lines), and offers the histogram its
 unfiltered pixels beside the filtered ones: the slot register behind the window centre holds, in
 the cycle in which the filtered slot stands in ``out_data``, the same slot as it left the defect
 stage. ``port_hist`` takes those where ``out_short`` is set. Lines of one or two slots are always
-dropped as bad, so the FIFO still receives only filtered slots of kept lines. The change adds one
-flop and a 48-bit select ahead of the histogram's bin index, and moves nothing in the FIFO path.
+dropped as bad, so the FIFO receives only filtered slots of kept lines. This takes one flop and a
+48-bit select ahead of the histogram's bin index, and nothing in the FIFO path.
 
-Receiver settings (new in 1.2)
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Receiver settings
+^^^^^^^^^^^^^^^^^
 
 ``port_regs`` copies ``CTRL``, ``BLACK_0``, ``BLACK_1`` and ``DEFECT`` to the receiver through a
-held transfer word and a toggle with two-stage synchronizers both ways, and ``port_input`` takes
-the copy into the frame's settings in the cycle after it sees frame valid rise. Releases 1.0 and
-1.1 acknowledged a receiver write only after the receiver had answered, so the copy was in place
-before the AHB data phase ended, and a frame whose frame valid rose in the last 10 to 26 ns of the
-write took the new value. From 1.2 a receiver write is acknowledged when the port takes it, like
-every other write, and the transfer word and its toggle are loaded 20 clk_core cycles later, so
-that the copy reaches the receiver only after the data phase has ended. The counter ``hold`` is
-loaded with ``HOLD_CYCLES`` (19) when the port takes the write and counts down to 1, the edge
-after that sets ``dirty``, and the next one launches the copy. Receiver writes therefore end
-sooner than before, with as many wait states as any other port write.
+held transfer word and a toggle with two-stage synchronizers both ways, and ``port_input`` takes the
+copy into the frame's settings in the cycle after it sees frame valid rise. A receiver write is
+acknowledged when the port takes it, like every other write, and the transfer word and its toggle
+are loaded 20 clk_core cycles later, so that the copy reaches the receiver only after the data phase
+has ended. The counter ``hold`` is loaded with ``HOLD_CYCLES`` (19) when the port takes the write
+and counts down to 1, the edge after that sets ``dirty``, and the next one launches the copy.
+Receiver writes therefore take as many wait states as any other port write.
 
 We count from the clk_core edge E0 at which the port takes the write, with c the clk_core period
 (0.943 ns in r1, 1.25 ns in r2), P the rx_clk period (6.667 ns) and the hclk period of 4 ns. Edges
@@ -145,15 +141,14 @@ copy alike, and a later one delays only the copy, so a switch never lets a write
 the rise reach that frame, but it can widen the early side of the window by up to 8 ns. The note
 says so.
 
-While the copy is held, ``settle`` stays high and the port takes no other access, as in 1.0 while
-a copy was in flight. ``settle`` falls at E0 + 19c. The master's next transfer raises the AHB
-slave's request no earlier than w + 8 ns, and from the first clk_core edge after that the request
-synchronizer, the core side, the decode and the two bus registers take 7c to the port's accept
-edge, so the next access reaches the port 20 ns - 7c (13.4 ns in r1, 11.25 ns in r2) after
-``settle`` has fallen, and about 3.7 ns less with a switch in the hold. A core reset clears the
-counter, ``settle``, ``dirty`` and the settings on both sides, so a pending copy is lost with the
-values it carried. A receiver or AHB reset does not reach the counter or the transfer word, and
-the copy goes on.
+While the copy is held, ``settle`` stays high and the port takes no other access. ``settle`` falls
+at E0 + 19c. The master's next transfer raises the AHB slave's request no earlier than w + 8 ns, and
+from the first clk_core edge after that the request synchronizer, the core side, the decode and the
+two bus registers take 7c to the port's accept edge, so the next access reaches the port 20 ns - 7c
+(13.4 ns in r1, 11.25 ns in r2) after ``settle`` has fallen, and about 3.7 ns less with a switch in
+the hold. A core reset clears the counter, ``settle``, ``dirty`` and the settings on both sides, so
+a pending copy is lost with the values it carried. A receiver or AHB reset does not reach the
+counter or the transfer word, and the copy goes on.
 
 Top
 ^^^
@@ -293,10 +288,12 @@ Line buffer, drop rule and lost flag
 The ring has 256 words. A line takes 192, so one complete line leaves 64 free words for the next
 one. The sender reads a word into its output registers ahead of sending it, and the word's slot is
 free from that read on. The SRAM has one port; a write and a read wanted in one cycle go write
-first, and the read waits a cycle, which the output registers absorb. The writer never writes a
-slot that holds an unread word of a complete line. When it would, the incoming line is dropped: its
-written words are freed, the rest of its pixels are discarded, ``DROPS.FULL`` counts it and
-``cfg_event[1]`` pulses. The line waiting or being sent stays whole.
+first, and the read waits a cycle. The sender therefore loses a cycle of sending for each word that
+the writer writes while it sends, which the interface note allows and the receive FIFO hides from
+the pipe. The writer never writes a slot that holds an unread word of a complete line. When it
+would, the incoming line is dropped: its written words are freed, the rest of its pixels are
+discarded, ``DROPS.FULL`` counts it and ``cfg_event[1]`` pulses. The line waiting or being sent
+stays whole.
 
 The lost flag belongs to the gap in front of a line. A line that completes takes the flag (set by
 any line dropped since the previous line completed, or since reset) into its queue entry, and the
@@ -335,16 +332,16 @@ at 1.06 GHz), and a signed difference stays correct while no request waits more 
 With the same ``DEADLINE`` for every camera the order is that of arrival. A smaller offset for
 one camera moves its lines ahead of lines that arrived up to the difference earlier.
 
-Late grants (new in 1.1)
-^^^^^^^^^^^^^^^^^^^^^^^^
+Late grants
+^^^^^^^^^^^
 
-Release 1.1 tells software when a line was scheduled after its deadline. The slack that counts is
-the one that decided the grant. In cycle -4 the slack stage adds ``stamp_r``, ``DEADLINE[k]`` and
-the negated ``now`` as they stand in that cycle, the slack register holds the sum in cycle -3 (the
-slack stage of the table above), and the three tree levels compare it up to cycle -1. The slack
-that counts is therefore ``req_stamp + DEADLINE[k] - now(0) + 4``, and a grant whose slack is
-negative (bit 23 set) sets ``IRQ_STATUS.LATE[k]``. A flush's grant counts too, since it outputs
-the last row of its frame.
+``IRQ_STATUS.LATE`` tells software when a line was scheduled after its deadline. The slack that
+counts is the one that decided the grant. In cycle -4 the slack stage adds ``stamp_r``,
+``DEADLINE[k]`` and the negated ``now`` as they stand in that cycle, the slack register holds the
+sum in cycle -3 (the slack stage of the table above), and the three tree levels compare it up to
+cycle -1. The slack that counts is therefore ``req_stamp + DEADLINE[k] - now(0) + 4``, and a grant
+whose slack is negative (bit 23 set) sets ``IRQ_STATUS.LATE[k]``. A flush's grant counts too, since
+it outputs the last row of its frame.
 
 The tree keeps no slack at its last level, so two flops take the sign bits of the two level-2
 slacks in the cycle in which the level-3 index is taken. In cycle 0 the index's top bit selects
@@ -357,17 +354,16 @@ port's pin, and ``irq`` follows through ``irq_level`` and its synchronizer on hc
 ``IRQ_ENABLE.LATE[k]`` is 1. A clearing write in cycle 1 leaves the bit set and one in cycle 2
 clears it. A core reset in cycles 0 to 2 cancels the grant and leaves no bit set.
 
-The change adds 19 flops (three in the scheduler, eight LATE bits and eight enables) and about a
-hundred gates, and moves nothing else: the three flops only observe the tree, so the order of
-grants and the cycle of every decision stay as in 1.0, and so does every other register. With the
-reset ``DEADLINE`` of 8,192 cycles for every camera, the slack of the last of eight frame-aligned
-lines is taken at most about 7 x 972 + 10 cycles after its stamp, which leaves about 1,380 cycles
-in r1 and in r2. This holds with the default ``STOP.CYCLES``, at which a flush is raised only when
-a camera stops and then waits no longer than a line, so the sustained workload never sets LATE. In
-r2 a line at the reset ``DEADLINE`` (10.24 us) is late only about 0.7 us before the drop limit of
-10.9 us. A request that waits ``DEADLINE`` + 2^23 cycles or more (7.9 ms, with ``CTRL.RUN`` at 0
-or a stalled sink) wraps to a positive slack and sets no bit, as the earliest-deadline order is
-already wrong by then.
+The late-grant logic is 19 flops (three in the scheduler, eight LATE bits and eight enables) and
+about a hundred gates. The three scheduler flops only observe the tree, so they change neither the
+order of grants nor the cycle of any decision. With the reset ``DEADLINE`` of 8,192 cycles for every
+camera, the slack of the last of eight frame-aligned lines is taken at most about 7 x 972 + 10
+cycles after its stamp, which leaves about 1,380 cycles in r1 and in r2. This holds with the default
+``STOP.CYCLES``, at which a flush is raised only when a camera stops and then waits no longer than a
+line, so the sustained workload never sets LATE. In r2 a line at the reset ``DEADLINE`` (10.24 us)
+is late only about 0.7 us before the drop limit of 10.9 us. A request that waits ``DEADLINE`` + 2^23
+cycles or more (7.9 ms, with ``CTRL.RUN`` at 0 or a stalled sink) wraps to a positive slack and sets
+no bit, as the earliest-deadline order is already wrong by then.
 
 Context and history SRAMs
 -------------------------
@@ -552,7 +548,8 @@ Each enable drives an ICG on its own source, the two gated clocks are joined by 
 mux after the OR passes scan_clk in test mode. The ICG latch takes a new enable only while its
 clock is low, so each source stops low and starts with a whole pulse. A switch stops the old
 source, and the new one starts only after it has seen the old enable low, so every clk_core high
-and low phase is at least half a clk_a period (471.5 ps).
+and low phase is at least half a clk_a period (471.5 ps) once both sources have run for about 7 ns
+after power-on.
 
 None of these flops is reset. An earlier version cleared them with the core reset synchronized on
 each source, and in reset each gate then followed ``clk_sel`` on its own clock without waiting for
@@ -622,8 +619,8 @@ Error handling
 --------------
 
 - Short and long lines. A line of other than 480 cycles is dropped at the line writer, counted in
-  ``DROPS.BAD``, and sets the lost flag of the next request. Its pixels still count in the
-  histogram.
+  ``DROPS.BAD`` (in ``DROPS.FULL`` if it meets a full ring), and sets the lost flag of the next
+  request. Its pixels still count in the histogram.
 - Missing frame valid. Line valid outside frame valid is ignored. A receiver that leaves reset, or
   is enabled, mid-frame waits for the next rise of frame valid, so a frame is never entered in its
   middle.
@@ -947,7 +944,7 @@ We also decided:
   reset or after a flush is not counted;
 - the top restarts a camera's history after a flush, so the line after a flush needs no
   continuity;
-- ``clk_sel`` is held for 20 ns after a change, which the interface note does not yet state.
+- ``clk_sel`` is held for 20 ns after a change.
 
 What the models leave out
 ^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -308,20 +308,23 @@ Open
 
 - The top's whole sign-off on the layout of 49da197 (``--record``) fails ``electrical``: one pin,
   ``rebuffer10005/Y``, reaches 0.3245 ns of slew at SS in every mode against 0.32 ns. The recovery
-  swapped that BUFx3 from super-low to regular Vt on its setup slack alone; the swap does not look at
-  slew. The row ``lsched_top_1_3:electrical:slew/*`` in ``tb/pending`` lists it. The fix is to take
-  back a swap whose output slew comes within 10% of the limit, and to build and sign off the top
-  again. ``goals`` passed 12 of 12: power, cell area, counts and the setup of r1 and r2 at SS.
-  ``levels`` failed: the partition's GDS was streamed again after the partition's sign-off, when the
-  top's build rehashed its stages (same DEF hash, new write times), so no run of the partition's own
-  judged that GDS. Its row in ``tb/pending`` stands until the partition is signed off again ahead of
-  the top. Every other check passed (faults 2 of 2), and ``--record`` wrote the top's rows. Since ``levels``
-  failed, sign-off left the partitions out of the top's power: it read 85.43 mW (1.2: 154.89 mW,
-  of which 69.28 mW the partitions), so the top's own cells save 0.18 mW, and with eight times the
-  partition's 8.6616 mW the chip reads 154.72 mW, under the goal of 154.78 mW. The other figures:
-  599 cells added, 8,169 removed, 304 resized, 0 moved, 16,101 nets rerouted, cell area 5,913.3 to
-  5,310.3 um2, setup r1 +36.7 ps and r2 +252.7 ps, hold +2.2 ps, mutants 29 and 16, coverage
-  99.5% and 99.1%, IR drop 1.79%.
+  swapped that BUFx3 from super-low to regular Vt on its setup slack alone; the swap does not look
+  at slew. The row ``lsched_top_1_3:electrical:slew/*`` in ``tb/pending`` lists it. The fix is to
+  take back a swap whose output slew comes within 10% of the limit, and to build and sign off the
+  top again. ``goals`` passed 12 of 12: power, cell area, counts and the setup of r1 and r2 at SS.
+  ``levels`` failed for two reasons. The partition's GDS was streamed again after the partition's
+  sign-off, when the top's build rehashed its stages (same DEF hash, new write times), so no run of
+  the partition's own judged that GDS, and a new partition sign-off ahead of the top's clears that.
+  ``levels`` also needs the partition's own run to say PASS, and that run is OPEN on its power goal,
+  which the recovery misses by its make-up (the hold cells switch with the same nets as the buffers
+  they replace). Its row in ``tb/pending`` stands, and the top cannot sign off, until the partition
+  meets its power goal. Every other check passed (faults 2 of 2), and ``--record`` wrote the top's
+  rows. Since ``levels`` failed, sign-off left the partitions out of the top's power: it read
+  85.43 mW (1.2: 154.89 mW, of which 69.28 mW the partitions), so the top's own cells save 0.18 mW,
+  and with eight times the partition's 8.6616 mW the chip reads 154.72 mW, under the goal of 154.78 mW.
+  The other figures: 599 cells added, 8,169 removed, 304 resized, 0 moved, 16,101 nets rerouted,
+  cell area 5,913.3 to 5,310.3 um2, setup r1 +36.7 ps and r2 +252.7 ps, hold +2.2 ps, mutants 29 and
+  16, coverage 99.5% and 99.1%, IR drop 1.79%.
 - The partition's power goal is missed (above), and listed in ``tb/pending``.
 - The top's hold at sign-off is +2.2 ps (+0.95 ps on the top of ea81741) and flat shift hold at FF
   +0.7 ps, on the history SRAMs' write data and the partitions' crossings. The margins keep 2 ps at the top, of which routing the
