@@ -379,7 +379,7 @@ proc shape_via {shape} {
 }
 
 proc lower_wire_near_new_cell {net bins bin shape iterator} {
-  if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
+  if {!$::free_clock_wires && ([$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]])} {
     return 0
   }
   $iterator begin [$net getWire]
@@ -436,6 +436,9 @@ proc release_wires {held} {
 set report_dir [file dirname $::env(DB_OUT)]
 # A net is left free where its lower wires come within this distance of a new cell (um).
 set free_margin [expr {[info exists ::env(ECO_FREE_MARGIN)] ? $::env(ECO_FREE_MARGIN) : 1.0}]
+# Clock wires stay held unless ECO_FREE_CLOCK is 1. Where new cells are legalized far from their
+# logic, into rows under held clock wires, the router could not reach their pins past them.
+set free_clock_wires [expr {[info exists ::env(ECO_FREE_CLOCK)] && $::env(ECO_FREE_CLOCK)}]
 lassign [hold_wires $touched $start_cells $free_margin] held freed
 foreach name $freed {
   dict set touched $name [$block findNet $name]

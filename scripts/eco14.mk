@@ -13,6 +13,8 @@ PORT14_VIEWS := $(PORT14)/lsched_port_slow.lib $(PORT14)/lsched_port_fast.lib $(
 TOP14_MACRO_LEFS := $(TOP_SRAM_LEFS) $(PORT14)/lsched_port.lef
 TOP14_MACRO_LIBS := $(TOP_SRAM_LIBS) $(PORT14)/lsched_port_slow.lib
 TOP14_ENV := MACRO_LEFS="$(TOP14_MACRO_LEFS)" MACRO_LIBS="$(TOP14_MACRO_LIBS)"
+PORT14_FREE_MARGIN := 1.0
+TOP14_FREE_MARGIN := 0.3
 
 .PHONY: eco-src-1-4 eco-query-1-4 eco-removed-1-4 lsched_port_1_4 lsched_top_1_4 clean-1-4
 
@@ -48,16 +50,16 @@ $(ECO14)/port/synth.v: $(ECO14)/port/synth.key
 
 $(ECO14)/port/patch.tcl: $(ECO14)/port/synth.v $(PORT12)/6_final.v eco/1.4/port_registers.txt scripts/eco_query.py scripts/scan_bench.py
 	python3 -B scripts/eco_query.py --top lsched_port --routed $(PORT12)/6_final.v --synth $(ECO14)/port/synth.v \
-	  $(addprefix --lib ,$(ECO_CELL_LIBS) $(PORT_MACRO_LIBS)) --prefix eco14 --expect eco/1.4/port_registers.txt \
+	  $(addprefix --lib ,$(ECO_CELL_LIBS) $(PORT_MACRO_LIBS)) --prefix eco14 --reuse --expect eco/1.4/port_registers.txt \
 	  --patch $(ECO14)/port/patch.json --report $(ECO14)/port/query.txt \
 	  > $(ECO14)/port/logs/query.log 2>&1 || { tail -20 $(ECO14)/port/logs/query.log; exit 1; }
 	@grep -E "^(new registers|registers whose|gates copied)" $(ECO14)/port/query.txt
 
 $(PORT14)/eco.key: $(PORT12)/6_final.odb $(ECO14)/port/patch.tcl FORCE
-	$(call key,$(PORT12)/6_final.odb $(ECO14)/port/patch.tcl flow/eco_stage.tcl $(PORT_SETTINGS) $(FLOW_LATE) $(PNR_HOOKS) $(PORT_SDC),$(PNR_TOOL_VERSION) ECO_PREFIX=eco14 ECO_REPAIR_DESIGN=1 ECO_FREE_MARGIN=$(PORT12_FREE_MARGIN))
+	$(call key,$(PORT12)/6_final.odb $(ECO14)/port/patch.tcl flow/eco_stage.tcl $(PORT_SETTINGS) $(FLOW_LATE) $(PNR_HOOKS) $(PORT_SDC),$(PNR_TOOL_VERSION) ECO_PREFIX=eco14 ECO_REPAIR_DESIGN=1 ECO_FREE_MARGIN=$(PORT14_FREE_MARGIN) ECO_FREE_CLOCK=1)
 
 $(PORT14)/6_final.odb: $(PORT14)/eco.key
-	$(call pnr,$(PORT14),eco,flow/eco_stage.tcl,$(PORT_ENV) LEVEL_SETTINGS=$(PORT_SETTINGS) ECO_PREFIX=eco14 ECO_REPAIR_DESIGN=1 ECO_FREE_MARGIN=$(PORT12_FREE_MARGIN) DB_IN=$(PORT12)/6_final.odb PATCH=$(ECO14)/port/patch.tcl DB_OUT=$@,$(PORT_UNLOADED))
+	$(call pnr,$(PORT14),eco,flow/eco_stage.tcl,$(PORT_ENV) LEVEL_SETTINGS=$(PORT_SETTINGS) ECO_PREFIX=eco14 ECO_REPAIR_DESIGN=1 ECO_FREE_MARGIN=$(PORT14_FREE_MARGIN) ECO_FREE_CLOCK=1 DB_IN=$(PORT12)/6_final.odb PATCH=$(ECO14)/port/patch.tcl DB_OUT=$@,$(PORT_UNLOADED))
 	@grep -E "^(cells|nets)" $(PORT14)/eco_record.txt
 
 $(PORT14)/6_final.gds: $(PORT14)/6_final.odb flow/stream_gds.py
@@ -93,10 +95,10 @@ $(ECO14)/top/patch.tcl: $(ECO14)/top/synth.v $(TOP12)/6_final.v eco/1.4/top_regi
 	@grep -E "^(new registers|registers whose|gates copied)" $(ECO14)/top/query.txt
 
 $(TOP14)/eco.key: $(TOP12)/6_final.odb $(ECO14)/top/patch.tcl $(PORT14_VIEWS) FORCE
-	$(call key,$(TOP12)/6_final.odb $(ECO14)/top/patch.tcl flow/eco_stage.tcl $(TOP_SETTINGS) $(FLOW_LATE) flow/lsched_top/channel.tcl $(PNR_HOOKS) $(PORT14_VIEWS) $(TOP_SDC),$(PNR_TOOL_VERSION) ECO_PREFIX=eco14 ECO_FREE_MARGIN=$(TOP12_FREE_MARGIN))
+	$(call key,$(TOP12)/6_final.odb $(ECO14)/top/patch.tcl flow/eco_stage.tcl $(TOP_SETTINGS) $(FLOW_LATE) flow/lsched_top/channel.tcl $(PNR_HOOKS) $(PORT14_VIEWS) $(TOP_SDC),$(PNR_TOOL_VERSION) ECO_PREFIX=eco14 ECO_FREE_MARGIN=$(TOP14_FREE_MARGIN))
 
 $(TOP14)/6_final.odb: $(TOP14)/eco.key
-	$(call pnr,$(TOP14),eco,flow/eco_stage.tcl,$(TOP14_ENV) LEVEL_SETTINGS=$(TOP_SETTINGS) ECO_PREFIX=eco14 ECO_FREE_MARGIN=$(TOP12_FREE_MARGIN) DB_IN=$(TOP12)/6_final.odb PATCH=$(ECO14)/top/patch.tcl DB_OUT=$@,$(TOP_UNLOADED))
+	$(call pnr,$(TOP14),eco,flow/eco_stage.tcl,$(TOP14_ENV) LEVEL_SETTINGS=$(TOP_SETTINGS) ECO_PREFIX=eco14 ECO_FREE_MARGIN=$(TOP14_FREE_MARGIN) DB_IN=$(TOP12)/6_final.odb PATCH=$(ECO14)/top/patch.tcl DB_OUT=$@,$(TOP_UNLOADED))
 	@grep -E "^(cells|nets)" $(TOP14)/eco_record.txt
 
 $(TOP14)/6_final.gds: $(TOP14)/6_final.odb $(PORT14)/6_final.gds $(PORT14)/lsched_port.lef flow/stream_gds.py

@@ -64,6 +64,10 @@ The partition's query (make eco-query-1-4) found 42 new registers (``over`` and 
 ``slot[2]``) and 44 changed ones (``out_bad``, ``queued`` and ``slot[1]``), and copies 461 gates.
 The removed gates are those left without a load once the changed registers' inputs move, counted on
 the routed 1.2 netlist before the stage ran: 55, most of them the enable muxes of ``slot[1]``.
+The goals below were set from these figures. The first two stages left routing violations (see
+the layout section), and the query that the release uses joins the copied gates to routed nets
+proved equal to their inputs, as the top's queries of 1.1 and 1.2 do. It copies 213 gates, so
+the goals are looser than twice its estimate.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +92,23 @@ nets for each added cell (1,512 for 370), so we expect about 2,200.
 
 The partition's goals are twice the estimate: at most 1,050 cells added, 110 removed and 4,400 nets
 routed again, and no start cell moved or resized.
+
+The top's query found the three changed registers of ``top_registers.txt`` (``check_drop`` and
+bits 2 and 1 of ``bus_rdata``) and copies 25 gates, joined to routed nets. 27 gates of the routed
+1.2 top are left without a load. With about 10 buffers for hold on the new nets and at the
+partitions' changed views, we expect about 35 cells added, 27 removed and 150 nets routed again,
+so the top's goals are at most 70 cells added, 54 removed and 300 nets, and no start cell moved or
+resized.
+
+Layout
+------
+
+The partition's first stage, with whole cones (461 gates) and a free margin of 0.3 um, left four
+routing violations on M2 at x = 6.6 um, y = 157 um: shorts and spacing between the clock leaf
+``clknet_leaf_24_clk_core`` and the pins of a new ``slot[2]`` flop. The legalizer had moved 90 new
+cells up to 11.5 um from their logic, into rows where the stage held the start's clock wires for
+the router. A free margin of 1.0 um left the same four, and the joined query (213 gates) two, at
+the same place. The stage now frees clock wires near new cells too when ``ECO_FREE_CLOCK`` is 1,
+which only the 1.4 partition's stage sets. With it the partition routed clean: 260 cells added, 55 removed,
+0 moved, and 1,878 nets in the stage's own count. The 1.1 and 1.2 stages, which leave the option
+unset, were built again and gave the DEFs of run 018 bit for bit.
