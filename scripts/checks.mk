@@ -307,8 +307,8 @@ check-reset-x-refuses: tests/cases/reset_x_bad.py
 	grep -m 3 "RESET-X unknown" $(CHECKS)/bad/check_reset_x.log
 
 # SIGN-OFF
-# The current release, 1.3: its partition, then its top, one whole sign-off at a time, then every own
-# check on the 1.3 layouts. The 1.0, 1.1 and 1.2 layouts are built on the way, since each ECO starts
+# The current release, 1.4: its partition, then its top, one whole sign-off at a time, then every own
+# check on the 1.4 layouts. The 1.0, 1.1 and 1.2 layouts are built on the way, since each ECO starts
 # from the one before. Only SIGNOFF PASS at both levels and no failed check passes. SIGNOFF_ARGS (such
 # as --only lock) serves a quick trial of the target, which then cannot pass.
 SIGNOFF_ARGS ?=
@@ -328,13 +328,23 @@ endef
 
 signoff: $(PORT_FINAL).def $(PORT_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).gds $(ECO_TOP)/6_final.gds \
     $(ECO12)/lsched_port.json $(PORT12)/6_final.gds $(PORT12)/lsched_port.lef $(TOP12)/6_final.gds \
-    $(PORT13)/6_final.gds $(PORT13)/lsched_port.lef $(TOP13)/6_final.gds
+    $(ECO14)/lsched_port.json $(PORT14)/6_final.gds $(PORT14)/lsched_port.lef $(TOP14)/6_final.gds
+	status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-levels-1-4 || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks-1-4 || status=1; \
+	exit $$status
+
+.PHONY: signoff-levels-1-4 signoff-1-3 signoff-levels-1-3 signoff-1-2 signoff-levels-1-2 signoff-1-0-1-1
+signoff-levels-1-4:
+	$(call signoff_levels,lsched_port_1_4 lsched_top_1_4)
+
+# Release 1.3, the recovery of the 1.2 layouts, which is not signed off.
+signoff-1-3: $(ECO12)/lsched_port.json $(PORT13)/6_final.gds $(PORT13)/lsched_port.lef $(TOP13)/6_final.gds
 	status=0; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-levels-1-3 || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks-1-3 || status=1; \
 	exit $$status
 
-.PHONY: signoff-levels-1-3 signoff-1-2 signoff-levels-1-2 signoff-1-0-1-1
 signoff-levels-1-3:
 	$(call signoff_levels,lsched_port_1_3 lsched_top_1_3)
 

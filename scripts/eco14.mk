@@ -115,3 +115,52 @@ clean-1-4:
 # The stages write the netlist, DEF and SPEF beside the database.
 $(PORT14)/6_final.v $(PORT14)/6_final.def $(PORT14)/6_final.spef: $(PORT14)/6_final.odb ;
 $(TOP14)/6_final.v $(TOP14)/6_final.def $(TOP14)/6_final.spef: $(TOP14)/6_final.odb ;
+
+# OWN CHECKS OF RELEASE 1.4
+# The checks of 1.2 on the 1.4 layouts of both levels, in a folder of their own; the four-state reset
+# run takes the 1.4 RTL.
+CHECKS14 := $(BUILD)/checks_1_4
+
+.PHONY: checks-1-4
+checks-1-4: $(PORT14)/6_final.odb $(PORT14)/lsched_port.lef $(TOP14)/6_final.odb $(ECO14)/port/synth.v
+	@mkdir -p $(CHECKS14)
+	status=0; \
+	for check in $(CHECK12_NAMES); do \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check CHECKS=$(CHECKS14) \
+	      PORT_FINAL=$(PORT14)/6_final TOP_FINAL=$(TOP14)/6_final PORT_SYNTH=$(ECO14)/port/synth.v PORT_VIEW_DIR=$(PORT14) \
+	      RESET_X_FILES="$(sort $(ECO14_PORT_RTL) $(ECO14_TOP_RTL)) $(SRAM_MODELS) scripts/reset_x_tb.sv" \
+	      > $(CHECKS14)/$$check.log 2>&1; then \
+	    echo "release 1.4 $$check: pass"; \
+	  else \
+	    echo "release 1.4 $$check: FAIL (see $(CHECKS14)/$$check.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# SWITCHING TEST OF RELEASE 1.4
+# The switching test with the 1.4 bench on the 1.4 RTL, then on the 1.4 netlists of both levels.
+SWITCH14 := $(BUILD)/switch_1_4
+SWITCH14_BENCH := $(addprefix $(ECO14_SRC)/,$(ECO_SWITCH_FILES))
+
+.PHONY: switch-test-1-4 switch-test-1-4-rtl switch-test-1-4-netlist
+
+switch-test-1-4: switch-test-1-4-rtl switch-test-1-4-netlist
+
+switch-test-1-4-rtl: $(ECO14)/lsched_port.json
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory switch-test-rtl SWITCH=$(SWITCH14) \
+	  SWITCH_BENCH="$(SWITCH14_BENCH)" PORT_RTL="$(ECO14_PORT_RTL)" TOP_RTL="$(ECO14_TOP_RTL)"
+
+switch-test-1-4-netlist: $(ECO14)/lsched_port.json $(PORT14)/6_final.odb $(TOP14)/6_final.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory switch-test-netlist SWITCH=$(SWITCH14) \
+	  SWITCH_BENCH="$(SWITCH14_BENCH)" SWITCH_PORT_NETLIST=$(PORT14)/6_final.v SWITCH_TOP_NETLIST=$(TOP14)/6_final.v
+
+# PICTURE
+# The 1.4 top with the cells that the 1.2 top lacks highlighted.
+.PHONY: picture-1-4
+picture-1-4: $(TOP14)/6_final.odb
+	mkdir -p doc/images
+	rm -f $(TOP14)/picture.png
+	env QT_QPA_PLATFORM=offscreen $(TOP14_ENV) DEF_IN=$(TOP14)/6_final.def BASE_DEF=$(TOP12)/6_final.def \
+	  PNG_OUT=$(CURDIR)/$(TOP14)/picture.png RESOLUTION=0.08 openroad -gui -no_init flow/picture.tcl > $(TOP14)/logs/picture.log 2>&1
+	grep "^highlighted [1-9]" $(TOP14)/logs/picture.log && test -s $(TOP14)/picture.png
+	cp $(TOP14)/picture.png doc/images/lsched_top_1_4.png

@@ -1,5 +1,5 @@
 # HAND-OFF
-# The views of both routed levels of releases 1.0, 1.2 and 1.3 and of the release 1.1 top for the chip,
+# The views of both routed levels of releases 1.0, 1.2, 1.3 and 1.4 and of the release 1.1 top for the chip,
 # one folder each. None of them is committed; each folder's listing gives every view with its size, hash and
 # writer.
 HANDOFF := $(BUILD)/handoff
@@ -22,11 +22,15 @@ TOP12_HANDOFF_LIBS := $(TOP_SRAM_LIBS) $(PORT12_HANDOFF)/lsched_port_slow.lib
 PORT13_HANDOFF := $(HANDOFF)/lsched_port_1_3
 TOP13_HANDOFF := $(HANDOFF)/lsched_top_1_3
 TOP13_HANDOFF_LIBS := $(TOP_SRAM_LIBS) $(PORT13_HANDOFF)/lsched_port_slow.lib
+PORT14_HANDOFF := $(HANDOFF)/lsched_port_1_4
+TOP14_HANDOFF := $(HANDOFF)/lsched_top_1_4
+TOP14_HANDOFF_LIBS := $(TOP_SRAM_LIBS) $(PORT14_HANDOFF)/lsched_port_slow.lib
 
 .PHONY: handoff handoff-refuses
 
 handoff: $(PORT_HANDOFF)/listing.txt $(TOP_HANDOFF)/listing.txt $(ECO_HANDOFF)/listing.txt \
-  $(PORT12_HANDOFF)/listing.txt $(TOP12_HANDOFF)/listing.txt $(PORT13_HANDOFF)/listing.txt $(TOP13_HANDOFF)/listing.txt
+  $(PORT12_HANDOFF)/listing.txt $(TOP12_HANDOFF)/listing.txt $(PORT13_HANDOFF)/listing.txt $(TOP13_HANDOFF)/listing.txt \
+  $(PORT14_HANDOFF)/listing.txt $(TOP14_HANDOFF)/listing.txt
 
 # $(call sdc_alone,FOLDER,LEVEL,SDC,REPORT_STEM,LIBS): the SDC read alone in a fresh timer, away from
 # the repository, on the handed-off netlist and parasitics; REPORT_STEM.txt holds its worst slacks.
@@ -83,6 +87,8 @@ $(eval $(call handoff_level,lsched_port_1_2,lsched_port,$(PORT12),$(PORT_ENV),$(
 $(eval $(call handoff_level,lsched_top_1_2,lsched_top,$(TOP12),$(TOP12_ENV),$(TOP12_HANDOFF_LIBS)))
 $(eval $(call handoff_level,lsched_port_1_3,lsched_port,$(PORT13),$(PORT_ENV),$(PORT_HANDOFF_LIBS)))
 $(eval $(call handoff_level,lsched_top_1_3,lsched_top,$(TOP13),$(TOP13_ENV),$(TOP13_HANDOFF_LIBS)))
+$(eval $(call handoff_level,lsched_port_1_4,lsched_port,$(PORT14),$(PORT_ENV),$(PORT_HANDOFF_LIBS)))
+$(eval $(call handoff_level,lsched_top_1_4,lsched_top,$(TOP14),$(TOP14_ENV),$(TOP14_HANDOFF_LIBS)))
 
 # PARTITION VIEWS
 # The abstract and timing views that the top was built with.
@@ -107,6 +113,14 @@ $(PORT13_HANDOFF)/lsched_port.lef: $(PORT13)/lsched_port.lef
 	cp $< $@
 
 $(PORT13_HANDOFF)/lsched_port_%.lib: $(PORT13)/lsched_port_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PORT14_HANDOFF)/lsched_port.lef: $(PORT14)/lsched_port.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PORT14_HANDOFF)/lsched_port_%.lib: $(PORT14)/lsched_port_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -140,6 +154,7 @@ $(eval $(call top_views,lsched_top,$(TOP),$(PORT)))
 $(eval $(call top_views,lsched_top_eco,$(ECO_TOP),$(PORT)))
 $(eval $(call top_views,lsched_top_1_2,$(TOP12),$(PORT12)))
 $(eval $(call top_views,lsched_top_1_3,$(TOP13),$(PORT13)))
+$(eval $(call top_views,lsched_top_1_4,$(TOP14),$(PORT14)))
 
 # LISTINGS
 # $(call handoff_views,FOLDER,LEVEL,LAYOUT_DIR,LAYOUT_WRITER,LEF_AND_LIBERTY_WRITER): every view in
@@ -194,6 +209,16 @@ $(TOP13_HANDOFF)/listing.txt: $(call HANDOFF_FILES,lsched_top_1_3,lsched_top) sc
 	python3 -B scripts/handoff_listing.py --level lsched_top --out $@ \
 	  --layout "the release 1.3 recovery of the routed release 1.2 top (scripts/eco13.mk, flow/recover_stage.tcl and flow/hold_stage.tcl)" \
 	  $(call handoff_views,lsched_top_1_3,lsched_top,$(TOP13),release 1.3 hold stage (flow/hold_stage.tcl),flow/block_views.tcl)
+
+$(PORT14_HANDOFF)/listing.txt: $(call HANDOFF_FILES,lsched_port_1_4,lsched_port) scripts/handoff_listing.py
+	python3 -B scripts/handoff_listing.py --level lsched_port --out $@ \
+	  --layout "the release 1.4 ECO of the routed release 1.2 partition (scripts/eco14.mk and flow/eco_stage.tcl)" \
+	  $(call handoff_views,lsched_port_1_4,lsched_port,$(PORT14),release 1.4 ECO stage (flow/eco_stage.tcl),abstract stage (flow/abstract.tcl) copied from $(PORT14))
+
+$(TOP14_HANDOFF)/listing.txt: $(call HANDOFF_FILES,lsched_top_1_4,lsched_top) scripts/handoff_listing.py
+	python3 -B scripts/handoff_listing.py --level lsched_top --out $@ \
+	  --layout "the release 1.4 ECO of the routed release 1.2 top (scripts/eco14.mk and flow/eco_stage.tcl)" \
+	  $(call handoff_views,lsched_top_1_4,lsched_top,$(TOP14),release 1.4 ECO stage (flow/eco_stage.tcl),flow/block_views.tcl)
 
 # REFUSALS
 # The listing must refuse an empty view, and the SDC check must refuse a written SDC whose core
