@@ -161,6 +161,7 @@ KNOWN_TESTS := known_tiny_line known_black_window
 KNOWN_THREADS ?= 3
 KNOWN_SECONDS ?= 900
 KNOWN_ARGS ?=
+KNOWN_TOP ?= lsched_tb
 KNOWN_RTL := $(sort $(PORT_RTL) $(TOP_RTL))
 KNOWN_BENCH := model/lsched_model_pkg.sv tb/lsched_tb_pkg.sv tb/lsched_tb_ahb.sv tb/lsched_tb_camera.sv \
   tb/lsched_tb_sink.sv tb/lsched_tb_exceptions.sv tb/lsched_tb.sv
@@ -173,7 +174,7 @@ KNOWN_KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 # $(call known_build,BINARY,FILES)
 define known_build
 	@mkdir -p $(dir $1)
-	verilator --binary --timing -Wno-fatal -j $(KNOWN_THREADS) --top-module lsched_tb --Mdir $(dir $1)obj -o $(abspath $1) \
+	verilator --binary --timing -Wno-fatal -j $(KNOWN_THREADS) --top-module $(KNOWN_TOP) --Mdir $(dir $1)obj -o $(abspath $1) \
 	  $(KNOWN_KIT_MODELS) $(SRAM_MODELS) $2 > $(dir $1)build.log 2>&1 || { tail -20 $(dir $1)build.log; exit 1; }
 endef
 
@@ -205,7 +206,7 @@ define known_runs
 	}; \
 	for test in $(KNOWN_TESTS); do \
 	  start=$$(date +%s); \
-	  if timeout $(KNOWN_SECONDS) $(call CHECK_SIM_RUN,$(KNOWN)/$1/sim/files.f,lsched_tb) +test=$$test $(KNOWN_ARGS) \
+	  if timeout $(KNOWN_SECONDS) $(call CHECK_SIM_RUN,$(KNOWN)/$1/sim/files.f,$(KNOWN_TOP)) +test=$$test $(KNOWN_ARGS) \
 	      +period_ns=0.943 > $(KNOWN)/$1/sim/$$test.log 2>&1; then code=0; else code=$$?; fi; \
 	  judge $$test simulator $(KNOWN)/$1/sim/$$test.log $$code $$(( $$(date +%s) - start )); \
 	  start=$$(date +%s); \
@@ -220,6 +221,32 @@ check-known-faults: CHECK_THREADS = $(KNOWN_THREADS)
 check-known-faults: tb/lsched_tb_known.sv $(KNOWN)/1.0/verilator/lsched_tb $(KNOWN)/1.2/verilator/lsched_tb
 	$(call known_runs,1.0,$(KNOWN_RTL),$(KNOWN_BENCH),FAIL)
 	$(call known_runs,1.2,$(KNOWN_RTL_1_2),$(KNOWN_BENCH_1_2),PASS)
+
+# KNOWN FAULTS OF RELEASE 1.2 FIXED IN 1.4
+# The four directed tests of the 1.4 bench, each on the 1.2 RTL, where it must fail with its own KNOWN
+# FAIL line, and on the 1.4 RTL, where it must pass, in both simulators. They run under the wrapper
+# lsched_known_tb, which watches one partition's request pins and holds its lnk_ready low for
+# known_flush_queue_port; sign-off's bench may not reach inside the design, so that test runs here alone.
+KNOWN14_TESTS := known_line_2047 known_flush_queue known_lost_after_flush known_flush_queue_port
+KNOWN_BENCH_1_4 = $(addprefix $(ECO14_SRC)/,$(ECO_BENCH_FILES) tb/lsched_known_tb.sv)
+KNOWN_RTL_1_4 = $(sort $(ECO14_PORT_RTL) $(ECO14_TOP_RTL))
+KNOWN14_BINARIES := $(KNOWN)/1.4-on-1.2/verilator/lsched_tb $(KNOWN)/1.4/verilator/lsched_tb
+
+.PHONY: check-known-faults-1-4
+
+$(KNOWN14_BINARIES) check-known-faults-1-4: KNOWN_TOP = lsched_known_tb
+
+$(KNOWN)/1.4-on-1.2/verilator/lsched_tb: $(ECO14)/lsched_port.json $(ECO12)/lsched_port.json $(SRAM_MODELS)
+	$(call known_build,$@,$(KNOWN_RTL_1_2) $(KNOWN_BENCH_1_4))
+
+$(KNOWN)/1.4/verilator/lsched_tb: $(ECO14)/lsched_port.json $(SRAM_MODELS)
+	$(call known_build,$@,$(KNOWN_RTL_1_4) $(KNOWN_BENCH_1_4))
+
+check-known-faults-1-4: CHECK_THREADS = $(KNOWN_THREADS)
+check-known-faults-1-4: KNOWN_TESTS = $(KNOWN14_TESTS)
+check-known-faults-1-4: $(KNOWN14_BINARIES)
+	$(call known_runs,1.4-on-1.2,$(KNOWN_RTL_1_2),$(KNOWN_BENCH_1_4),FAIL)
+	$(call known_runs,1.4,$(KNOWN_RTL_1_4),$(KNOWN_BENCH_1_4),PASS)
 
 # REFUSALS
 # Each check must fail on a bad input made from the good one by a generator in tests/cases.
