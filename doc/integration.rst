@@ -674,3 +674,44 @@ What changes:
   cells (HB1 to HB4).
 - Cells of low or super-low threshold voltage off the critical paths are regular-Vt cells of the
   same footprint.
+
+
+Release 1.4
+-----------
+
+Release 1.4 fixes three faults of the line request and context logic of 1.2 and gives the top a
+new ``ID``. Both levels are ECOs of the routed 1.2 layouts, made by ``scripts/eco14.mk`` and
+``flow/eco_stage.tcl``; the recovery of release 1.3 is not part of it. ``make handoff`` writes the
+1.4 views into ``build/handoff/lsched_port_1_4/`` and ``build/handoff/lsched_top_1_4/`` beside the
+earlier ones. The constraints are those of 1.0.
+
+What the chip keeps:
+
+- The pins and the outline of both levels, so the eight copies stand where they stood.
+- Every other register, the throughput, the line gap and the order of grants.
+
+What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 1.4
+   * - ``ID``, 0x0000
+     - 0x4C530102
+     - 0x4C530104
+   * - the 2,048th line of a frame and later ones
+     - numbered 2047 and onwards, and the one numbered 2047 was requested as a flush, which raised
+       ``IRQ_STATUS.LINK`` and could stop every camera
+     - dropped and counted in ``DROPS.BAD``
+   * - a flush that falls due while the port's queue holds a flush and a line
+     - lost, and with it the last row of its frame
+     - queued in a third entry
+   * - ``LOST`` after a flush
+     - counted the first pass after a flush when it was not continuous or showed the lost flag
+     - counts only a drop of a history that holds a line
+
+The partition gains one scan flop on rx_clk and 41 on clk_core, so in each copy chain 2k holds
+4,473 registers and chain 2k + 1 holds 1,801, and each flips its sense. The top's own chains keep
+their lengths. clk_core reaches 21,049 sinks and each rx_clk 4,473.

@@ -216,6 +216,9 @@ their frame, and frames are numbered modulo 16 from the first frame after reset.
 - A line longer than 480 cycles is cut after 480 cycles at the input, and the
   rest is ignored. A line that is shorter, or was cut, is dropped and counted in
   ``DROPS.BAD``.
+- A frame keeps at most 2,047 lines. The 2,048th line of a frame and every
+  later one are dropped and counted in ``DROPS.BAD``, so no line takes the
+  number 2047, which marks a flush.
 - Line valid outside frame valid is ignored.
 - After any reset that reaches the receiver, and while ``CTRL.ENABLE`` is 0,
   lines are ignored until the next rising edge of frame valid. A frame that the
@@ -320,7 +323,10 @@ completed within ``STOP.CYCLES`` clk_core cycles, the port raises a request
 with ``req_line`` = 2047 (a flush). A flush sends no link words. It carries the
 frame number of the frame that ended, and as ``req_stamp`` the time base of the
 cycle in which it fell due. If the next frame ends first with no line
-completed, the flush falls due at that frame end. A write of ``STOP.CYCLES``
+completed, the flush falls due at that frame end. A flush that falls due while
+the last entry of the port's queue is a flush, queued with no line completed
+since, is merged into that entry and adds no request. Every other flush is
+queued, and none is lost. A write of ``STOP.CYCLES``
 applies to a count already running, so the flush falls due when the count
 reaches the new value, or at once if the count has passed it. A write of 0
 therefore makes a running count's flush due at once, and frames that end after
@@ -371,7 +377,9 @@ L of frame F outputs one row of 1,920 pixels, 960 beats, or nothing:
 - The camera's history holds up to the two previous lines. It is continuous
   when the request has ``req_lost`` = 0 and either L = last + 1 in the same
   frame, or L = 0 in frame last_frame + 1 (mod 16). Otherwise the history is
-  dropped (``LOST`` counts it) and the pass outputs nothing.
+  dropped and the pass outputs nothing. ``LOST`` counts the drop only if the
+  history held a line that no flush has output or dropped, so a history that
+  holds no line, after reset or after a flush, is not counted.
 - With continuous history and L > 0, the pass outputs row L - 1. With L = 0 it
   outputs the last row of the previous frame. A flush outputs the newest line
   of the history, which is normally the last row of the frame that has ended,
@@ -496,7 +504,7 @@ Global registers:
    * - 0x0000
      - ID
      - RO
-     - 0x4C530102
+     - 0x4C530104
      - [31:16] block identity, 0x4C53; [15:8] major and [7:0] minor version of
        the release as binary counts
    * - 0x0004
@@ -571,7 +579,7 @@ Camera k registers, at 0x0100 + 0x20 k:
      - LOST
      - RO
      - 0
-     - [15:0] passes whose history was dropped, wrapping
+     - [15:0] passes that dropped a history holding a line, wrapping
 
 Shadow settings read back as written. They and the counters are kept in the
 context SRAM.

@@ -57,7 +57,7 @@ and 1,280 lines the line period is 13.02 us, so a line arrives as a 3.2 us burst
        rule
    * - line request
      - clk_core
-     - time base, queue of two complete lines or flushes, the request register, the lost flag
+     - time base, queue of three complete lines or flushes, the request register, the lost flag
    * - link sender
      - clk_core
      - reads the granted line ahead into its output registers and sends one word a cycle while
@@ -309,8 +309,12 @@ Flushes
 ^^^^^^^
 
 When frame valid has fallen and no line of the next frame has completed within ``STOP.CYCLES``,
-the port queues a flush, unless a flush is already queued. A flush is a request with ``req_line``
-= 2047 and no words. The scheduler treats it as done at its grant, and the context unit uses it to
+the port queues a flush. A flush that falls due while the last queue entry is a flush is merged
+into it, since no line has completed between the two. Three entries are enough: a line completes
+only while at most one line is in the ring ahead of it, so while a line is sent the queue holds at
+most one line, with a flush ahead of it and one behind it. A flush is a request with ``req_line``
+= 2047 and no words, and ``port_input`` keeps that number from every line: ``over`` is set when the
+line numbered 2047 starts, and that line and the rest of its frame are dropped as bad. The scheduler treats it as done at its grant, and the context unit uses it to
 output the last row of the ended frame. A camera running at 60 fps with 1,280 lines has almost no
 vertical blanking, so with the default ``STOP.CYCLES`` (65,536 cycles, 62 us at 1.06 GHz) a flush
 is raised only when a camera stops.
