@@ -95,10 +95,10 @@ $(ECO14)/top/patch.tcl: $(ECO14)/top/synth.v $(TOP12)/6_final.v eco/1.4/top_regi
 	@grep -E "^(new registers|registers whose|gates copied)" $(ECO14)/top/query.txt
 
 $(TOP14)/eco.key: $(TOP12)/6_final.odb $(ECO14)/top/patch.tcl $(PORT14_VIEWS) FORCE
-	$(call key,$(TOP12)/6_final.odb $(ECO14)/top/patch.tcl flow/eco_stage.tcl $(TOP_SETTINGS) $(FLOW_LATE) flow/lsched_top/channel.tcl $(PNR_HOOKS) $(PORT14_VIEWS) $(TOP_SDC),$(PNR_TOOL_VERSION) ECO_PREFIX=eco14 ECO_FREE_MARGIN=$(TOP14_FREE_MARGIN))
+	$(call key,$(TOP12)/6_final.odb $(ECO14)/top/patch.tcl flow/eco_stage.tcl $(TOP_SETTINGS) $(FLOW_LATE) flow/lsched_top/channel.tcl $(PNR_HOOKS) $(PORT14_VIEWS) $(TOP_SDC),$(PNR_TOOL_VERSION) ECO_PREFIX=eco14 ECO_REPAIR_DESIGN=1 ECO_FREE_MARGIN=$(TOP14_FREE_MARGIN))
 
 $(TOP14)/6_final.odb: $(TOP14)/eco.key
-	$(call pnr,$(TOP14),eco,flow/eco_stage.tcl,$(TOP14_ENV) LEVEL_SETTINGS=$(TOP_SETTINGS) ECO_PREFIX=eco14 ECO_FREE_MARGIN=$(TOP14_FREE_MARGIN) DB_IN=$(TOP12)/6_final.odb PATCH=$(ECO14)/top/patch.tcl DB_OUT=$@,$(TOP_UNLOADED))
+	$(call pnr,$(TOP14),eco,flow/eco_stage.tcl,$(TOP14_ENV) LEVEL_SETTINGS=$(TOP_SETTINGS) ECO_PREFIX=eco14 ECO_REPAIR_DESIGN=1 ECO_FREE_MARGIN=$(TOP14_FREE_MARGIN) DB_IN=$(TOP12)/6_final.odb PATCH=$(ECO14)/top/patch.tcl DB_OUT=$@,$(TOP_UNLOADED))
 	@grep -E "^(cells|nets)" $(TOP14)/eco_record.txt
 
 $(TOP14)/6_final.gds: $(TOP14)/6_final.odb $(PORT14)/6_final.gds $(PORT14)/lsched_port.lef flow/stream_gds.py
