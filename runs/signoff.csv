@@ -44,6 +44,21 @@ lsched_port_1_3,setup_slack_ns,0.156252
 lsched_port_1_3,synth_cells,24174
 lsched_port_1_3,timed_endpoints,38892
 lsched_port_1_3,wire_length_um,148472
+lsched_port_1_4,bench_line_cycles,960
+lsched_port_1_4,bench_line_gap,0
+lsched_port_1_4,cell_area_um2,4549.47
+lsched_port_1_4,core_area_um2,9429.98
+lsched_port_1_4,die_area_um2,9922.2
+lsched_port_1_4,excepted_endpoints,648
+lsched_port_1_4,exceptions,12
+lsched_port_1_4,hold_slack_ns,0.009203
+lsched_port_1_4,max_delays_ns,2.193
+lsched_port_1_4,period_ns,0.943
+lsched_port_1_4,power_mw,8.73435
+lsched_port_1_4,setup_slack_ns,0.12203
+lsched_port_1_4,synth_cells,24228
+lsched_port_1_4,timed_endpoints,39144
+lsched_port_1_4,wire_length_um,153359
 lsched_top,bench_line_cycles,960
 lsched_top,bench_line_gap,0
 lsched_top,cell_area_um2,5859.47
