@@ -383,6 +383,18 @@ the stage that measures them has run.
      - 0
      - 4,463.0 (port), 5,310.3 (top) cell area
      - port 577 added, 1,102 removed; top 599 added, 8,169 removed
+   * - 021
+     - dba7e6c
+     - both 1.4 levels
+     - ECOs of the routed 1.2 layouts for three faults; partition's whole sign-off passes; top's
+       electrical and slack pass; own checks, fault tests and switching test pass
+     - +122.0 / +391.8 (port), +26.7 / +186.3 (top)
+     - 0 / 0
+     - +9.2 (port), +17.8 (top)
+     - 0
+     - 0
+     - 4,549.5 (port) cell area
+     - port 260 added, 55 removed; top 26 added, 20 removed
 
 Rows marked "402be2d + flow" ran on that commit with the clock tree, routing and
 final stages added to the flow. Cells count neither taps nor fillers.
@@ -423,3 +435,5 @@ Records:
   levels, and their causes.
 - ``020-eco-1.3.rst``: the release 1.3 recovery ECOs, their trials, the extraction and timer
   correlation, the sign-off of the 1.3 levels and the savings that need RTL.
+- ``021-eco-1.4.rst``: the three faults of 1.2 that 1.4 fixes, their tests, the ECO trials of both
+  levels, and the sign-off and release runs of 1.4.
