@@ -104,6 +104,20 @@ lsched_top_1_3,setup_slack_ns,0.036684
 lsched_top_1_3,synth_cells,24489
 lsched_top_1_3,timed_endpoints,49376
 lsched_top_1_3,wire_length_um,755202
+lsched_top_1_4,bench_line_cycles,960
+lsched_top_1_4,bench_line_gap,0
+lsched_top_1_4,cell_area_um2,5914.22
+lsched_top_1_4,core_area_um2,215164
+lsched_top_1_4,die_area_um2,217194
+lsched_top_1_4,excepted_endpoints,512
+lsched_top_1_4,exceptions,14
+lsched_top_1_4,hold_slack_ns,0.01784
+lsched_top_1_4,max_delays_ns,2.193
+lsched_top_1_4,period_ns,0.943
+lsched_top_1_4,power_mw,155.483
+lsched_top_1_4,setup_slack_ns,0.026661
+lsched_top_1_4,synth_cells,24586
+lsched_top_1_4,timed_endpoints,49376
 lsched_top_eco,bench_line_cycles,960
 lsched_top_eco,bench_line_gap,0
 lsched_top_eco,cell_area_um2,5913.76
