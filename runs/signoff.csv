@@ -118,6 +118,7 @@ lsched_top_1_4,power_mw,155.483
 lsched_top_1_4,setup_slack_ns,0.026661
 lsched_top_1_4,synth_cells,24586
 lsched_top_1_4,timed_endpoints,49376
+lsched_top_1_4,wire_length_um,762655
 lsched_top_eco,bench_line_cycles,960
 lsched_top_eco,bench_line_gap,0
 lsched_top_eco,cell_area_um2,5913.76
