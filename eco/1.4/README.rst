@@ -112,3 +112,8 @@ the same place. The stage now frees clock wires near new cells too when ``ECO_FR
 which only the 1.4 partition's stage sets. With it the partition routed clean: 260 cells added, 55 removed,
 0 moved, and 1,878 nets in the stage's own count. The 1.1 and 1.2 stages, which leave the option
 unset, were built again and gave the DEFs of run 018 bit for bit.
+
+The top's first stage routed clean, but a copied gate of the drop check stood far from the flop
+that drives two of its inputs, and that net's slew reached 0.43 ns against 0.32 ns. The top's stage
+now repairs the new nets' slew before timing, as the partition's does (``ECO_REPAIR_DESIGN``), which
+added one buffer: 26 cells added, 20 removed, 0 moved.
