@@ -96,3 +96,41 @@ Own checks and the switching test
 ``make switch-test-1-4``: the RTL run took 9 s and the netlist run 1,007 s; twelve switches, every
 camera's rows sent as expected, and the narrowest clk_core and ``m_axis_aclk`` phases 471.5 ps high
 and low.
+
+Own checks on the final layouts (``make checks-1-4``, working build, the same DEFs as the release
+clone) all passed. Flat timing, the 1.4 partition's netlist and parasitics under each copy::
+
+   mode   corner  setup WNS    setup TNS   hold WNS     hold TNS  (ps)
+   r1     SS           26.9          0.0       36.6          0.0
+   r1     FF          258.8          0.0        9.8          0.0
+   r2     SS          191.4          0.0       36.6          0.0
+   r2     FF          382.0          0.0        9.8          0.0
+   shift  SS          729.6          0.0       19.2          0.0
+   shift  FF          826.5          0.0        9.8          0.0
+
+clk_core reaches 21,049 sinks with 383.0 ps of insertion and 70.0 ps of skew at SS (1.2: 20,721,
+383.0 ps, 69.9 ps); each rx_clk reaches 4,473 sinks with 185.3 ps and 13.6 ps. The scan flush
+traced chains of 4,473 and 1,801 flops in each partition, both now inverting, and the top's four
+own chains of 3,303, 3,321, 95 and 10 as in 1.2. The SLVT share is 1.10% in the partition and
+5.82% at the top.
+
+Sign-off
+--------
+
+The partition's whole sign-off with ``--record`` in the working build::
+
+   SIGNOFF PASS lsched_port_1_4: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The top's record was written by ``--record`` with the checks that measure its figures (bench, size,
+placement, power, slack, constrained, exceptions and levels, then routing for the wire length);
+every one of them passed. The partition's and the top's rows are commits dba7e6c, d05c2f7 and
+efe2e90, which change only ``runs/signoff.csv``.
+
+The release run: a clone of 79144c5, with ``build/`` an empty cache folder, built 1.0, 1.1, 1.2 and
+1.4 with ``make``. Brought to dba7e6c, whose changes touch no stage input (make rebuilt nothing),
+it ran ``make NUM_CORES=8 CHECK_THREADS=4 signoff SIGNOFF_ARGS="--release -j 8"``. A first start in a folder from which the lock could not be found was stopped at once and
+the clone moved beside the working checkout. While the partition's sign-off ran, the clone was
+brought to efe2e90 for the top's record rows, so the top's sign-off and the own checks ran at
+efe2e90::
+
+   SIGNOFF PASS lsched_port_1_4: 31 passed; not applicable: antenna, rebuilt, levels
