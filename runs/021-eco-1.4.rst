@@ -134,3 +134,86 @@ brought to efe2e90 for the top's record rows, so the top's sign-off and the own 
 efe2e90::
 
    SIGNOFF PASS lsched_port_1_4: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS lsched_top_1_4: 32 passed; not applicable: antenna, rebuilt
+
+The partition's release sign-off took 59 minutes and the top's 102 (faults 1,170 s, DRC 4,910 s
+into the run). ``make checks-1-4`` then ran in the clone on the same layouts. Release 1.4 is
+declared at efe2e90.
+
+The layouts
+-----------
+
+The GDS hashes leave out the write times (``scripts/gds_digest.py``). The release clone and the
+working build gave the same files, and the 1.0 to 1.2 files are those of run 018.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``lsched_port_1_4/6_final.def``
+     - ced6b7371921ce58fd5f519b765db1952cb20fb6b239819331349c7d66978528
+   * - ``lsched_top_1_4/6_final.def``
+     - 8dfc30c786012d1b10425e34c9c3b76de21749a36973ddb030d2bf0a153767b4
+   * - ``lsched_port_1_4/6_final.gds``, without write times
+     - 9efc46fc1d74afea5bbb6332743d25dfe50e87575a7488fdac82ad1df75a6c9f
+   * - ``lsched_top_1_4/6_final.gds``, without write times
+     - c8b59c1c9ef24ac77365a241e99b947eaca7f7a8781240053007489a9b32d008
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lsched_port 1.2
+     - lsched_port 1.4
+     - lsched_top 1.2
+     - lsched_top 1.4
+   * - setup slack r1 / r2 / shift, SS
+     - +155.7 / +395.1 / +843.4 ps
+     - +122.0 / +391.8 / +843.4 ps
+     - +26.7 / +186.3 / +729.8 ps
+     - +26.7 / +186.3 / +730.8 ps
+   * - worst hold slack
+     - +12.1 ps
+     - +9.2 ps
+     - +17.4 ps
+     - +17.8 ps
+   * - cells added / removed / moved / resized; nets rerouted
+     - 370 / 139 / 0 / 0; 863
+     - 260 / 55 / 0 / 0; 634
+     - 15 / 24 / 0 / 0; 127
+     - 26 / 20 / 0 / 0; 177
+   * - cell area
+     - 4,516.75 um2
+     - 4,549.5 um2
+     - 5,913.3 um2
+     - 5,914.2 um2
+   * - power (r1, TT, workload)
+     - 8.660 mW
+     - 8.734 mW
+     - 154.89 mW
+     - 155.48 mW
+   * - mutants all / control
+     - 28 / 18
+     - 28 / 19
+     - 29 / 16
+     - 29 / 16
+   * - line and branch coverage
+     - 99.2%, 98.5%
+     - 99.5%, 97.9%
+     - 99.5%, 99.1%
+     - 99.6%, 98.8%
+
+The partition draws 74 uW more, and the top 0.59 mW more, eight times that. The new cells (42 flops
+on clk_core among them) are the only change; the power was not split by group here.
+
+Not run or open
+---------------
+
+- CI (``.ci/run``) was not run or timed here on the 1.4 configurations.
+- ``make handoff`` was run for the 1.4 views only (``build/handoff/lsched_port_1_4``,
+  ``build/handoff/lsched_top_1_4``, 14 views each), not for the earlier releases.
+- The 1.3 recovery is not carried onto 1.4, and 1.3 stays open (run 020).

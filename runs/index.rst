@@ -384,16 +384,16 @@ the stage that measures them has run.
      - 4,463.0 (port), 5,310.3 (top) cell area
      - port 577 added, 1,102 removed; top 599 added, 8,169 removed
    * - 021
-     - dba7e6c
+     - efe2e90
      - both 1.4 levels
-     - ECOs of the routed 1.2 layouts for three faults; partition's whole sign-off passes; top's
-       electrical and slack pass; own checks, fault tests and switching test pass
+     - ECOs of the routed 1.2 layouts for three faults; release run from a clean clone: SIGNOFF PASS
+       at both levels; own checks, fault tests and switching test pass
      - +122.0 / +391.8 (port), +26.7 / +186.3 (top)
      - 0 / 0
      - +9.2 (port), +17.8 (top)
      - 0
      - 0
-     - 4,549.5 (port) cell area
+     - 4,549.5 (port), 5,914.2 (top) cell area
      - port 260 added, 55 removed; top 26 added, 20 removed
 
 Rows marked "402be2d + flow" ran on that commit with the clock tree, routing and
