@@ -137,8 +137,8 @@ efe2e90::
    SIGNOFF PASS lsched_top_1_4: 32 passed; not applicable: antenna, rebuilt
 
 The partition's release sign-off took 59 minutes and the top's 102 (faults 1,170 s, DRC 4,910 s
-into the run). ``make checks-1-4`` then ran in the clone on the same layouts, and make ended with
-status 0 at 22:08, 2 h 56 min after the start::
+into the run). ``make checks-1-4`` then ran in the clone on the same layouts, and make ended without an
+error at 22:08, 2 h 56 min after the start::
 
    release 1.4 check-clocks: pass
    release 1.4 check-flat-timing: pass
