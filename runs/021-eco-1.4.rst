@@ -128,8 +128,9 @@ efe2e90, which change only ``runs/signoff.csv``.
 
 The release run: a clone of 79144c5, with ``build/`` an empty cache folder, built 1.0, 1.1, 1.2 and
 1.4 with ``make``. Brought to dba7e6c, whose changes touch no stage input (make rebuilt nothing),
-it ran ``make NUM_CORES=8 CHECK_THREADS=4 signoff SIGNOFF_ARGS="--release -j 8"``. A first start in a folder from which the lock could not be found was stopped at once and
-the clone moved beside the working checkout. While the partition's sign-off ran, the clone was
+it ran ``make NUM_CORES=8 CHECK_THREADS=4 signoff SIGNOFF_ARGS="--release -j 8"``. A first
+start in a folder from which the lock could not be found was stopped at once and the clone moved
+beside the working checkout. While the partition's sign-off ran, the clone was
 brought to efe2e90 for the top's record rows, so the top's sign-off and the own checks ran at
 efe2e90::
 
@@ -137,8 +138,8 @@ efe2e90::
    SIGNOFF PASS lsched_top_1_4: 32 passed; not applicable: antenna, rebuilt
 
 The partition's release sign-off took 59 minutes and the top's 102 (faults 1,170 s, DRC 4,910 s
-into the run). ``make checks-1-4`` then ran in the clone on the same layouts, and make ended without an
-error at 22:08, 2 h 56 min after the start::
+into the run). ``make checks-1-4`` then ran in the clone on the same layouts, and make ended
+without an error at 22:08, 2 h 56 min after the start::
 
    release 1.4 check-clocks: pass
    release 1.4 check-flat-timing: pass

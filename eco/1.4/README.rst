@@ -106,12 +106,12 @@ Layout
 The partition's first stage, with whole cones (461 gates) and a free margin of 0.3 um, left four
 routing violations on M2 at x = 6.6 um, y = 157 um: shorts and spacing between the clock leaf
 ``clknet_leaf_24_clk_core`` and the pins of a new ``slot[2]`` flop. The legalizer had moved 90 new
-cells up to 11.5 um from their logic, into rows where the stage held the start's clock wires for
-the router. A free margin of 1.0 um left the same four, and the joined query (213 gates) two, at
-the same place. The stage now frees clock wires near new cells too when ``ECO_FREE_CLOCK`` is 1,
-which only the 1.4 partition's stage sets. With it the partition routed clean: 260 cells added, 55 removed,
-0 moved, and 1,878 nets in the stage's own count. The 1.1 and 1.2 stages, which leave the option
-unset, were built again and gave the DEFs of run 018 bit for bit.
+cells up to 11.5 um from their logic, into rows where the stage held the start's clock wires for the
+router. A free margin of 1.0 um left the same four, and the joined query (213 gates) two, at the
+same place. The stage now frees clock wires near new cells too when ``ECO_FREE_CLOCK`` is 1, which
+only the 1.4 partition's stage sets. With it the partition routed clean: 260 cells added, 55
+removed, 0 moved, and 1,878 nets in the stage's own count. The 1.1 and 1.2 stages, which leave the
+option unset, were built again and gave the DEFs of run 018 bit for bit.
 
 The top's first stage routed clean, but a copied gate of the drop check stood far from the flop
 that drives two of its inputs, and that net's slew reached 0.43 ns against 0.32 ns. The top's stage
